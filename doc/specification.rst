@@ -1,0 +1,353 @@
+==============================
+PQI Engine Specification
+==============================
+
+1. Design
+=========
+
+The PQI engine is the queueing interface of an enterprise SSD controller. It
+sits between the PCIe controller's DMA bridge and the FTL command processor,
+fetches command and task-management IUs from 64 host inbound queues, keeps up
+to BANKS x 256 outstanding tasks in context banks, runs task-management scans
+over all banks at once, and writes response IUs to 64 outbound queues. It is
+one flat block, ``pqi_engine``, in ASAP7 at 1.2 GHz.
+
+What is seen at the ports and registers is specified in the PQI Engine
+Interface Specification. This document gives the structure, pipeline,
+memories, clocks, floorplan and budgets behind it.
+
+The size parameter is ``BANKS``, from 6 to 14. A task tag is
+``{bank[3:0], slot[7:0]}``.
+
+2. Units
+========
+
+The first-level instances of ``pqi_engine`` are listed below.
+
+================ ==============================================================
+Unit             Function
+================ ==============================================================
+sideband_cdc     Doorbell FIFO (pcie_clk to clk) and interrupt FIFO (clk to
+                 pcie_clk), depth 8, Gray pointers
+queue_fetch      IQ PI and CI, round-robin arbiter, AXI reads split at ring
+                 wrap and 4 KB, IU alignment into staging, CI write-back, TMF
+                 hold, IQ context SRAM
+iu_stage         Inbound IU staging, two 256x128 SRAMs side by side
+iu_parser        Command and TMF IU decode, hand-off in fetch order
+ctx_alloc        Bank choice, key and body encoding, command descriptors
+bank_xbar        Distribution to the banks and gather of their results
+ctx_bank         Key and body SRAMs, busy, abort_pending and scan_eligible
+                 flops, scan pointer, key compare, key write queue
+tmf_engine       Open-TMF table (32x46 SRAM), fence, scan control, count,
+                 abort descriptors, TMF response request
+resp_poster      Completion intake, staging SRAMs, OQ PI and CI, space check,
+                 response writes, PI write-back, owed counts, coalescing, OQ
+                 context SRAM
+cfg_regs         Configuration packets, context access, read-back, ECC
+                 injection and counters
+axi_master       AXI channels, write arbitration, B tracking
+desc_mux         Descriptor link arbitration
+passthrough      Two 592-bit register stages of the DMA write path
+================ ==============================================================
+
+Wrappers hold every cell-specific instance: ``sram_256x34``, ``sram_256x128``,
+``sram_64x256``, ``sram_256x64``, ``sram_32x46``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``.
+
+3. Memories
+===========
+
+All SRAMs are the kit's fakeram macros. Their views are typical-only, so they
+carry a 10% timing derate and every figure that rests on them is an estimate.
+The fakeram7_64x256 macro has no model in the kit, and the project writes a
+behavioural model of each macro.
+
+================================ ======= ================= ========== =========
+Use                              Count   Macro             Size (um)  IR power
+================================ ======= ================= ========== =========
+Context keys                     BANKS   fakeram7_256x34   8.93x42.0  1 mW
+Context bodies                   BANKS   fakeram_256x128   16.72x84.0 2 mW
+IQ and OQ contexts               2       fakeram7_64x256   33.25x46.8 2 mW
+Inbound IU staging               2       fakeram_256x128   16.72x84.0 2 mW
+Response and sense staging       2       fakeram_256x64    16.72x42.0 1 mW
+Open TMFs                        1       fakeram_32x46     6.08x11.2  1 mW
+================================ ======= ================= ========== =========
+
+3.1 Key and body words
+----------------------
+
+The key word is read by the scan. The body word is read by completions and
+holds copies of the request ID and queue, so that a completion never takes a
+key port cycle.
+
+======== ========= ============================================================
+Word     Bits      Field
+======== ========= ============================================================
+Key      [5:0]     Queue
+         [21:6]    Request ID
+         [26:22]   LUN index
+         [33:27]   SEC-DED check bits
+Body     [31:0]    Data length
+         [95:32]   SGL address
+         [111:96]  Request ID
+         [117:112] Queue
+         [119:118] Data direction
+         [127:120] SEC-DED check bits
+======== ========= ============================================================
+
+Both codes are extended Hamming codes: 27 data bits with 6 Hamming bits and
+an overall parity bit, and 120 data bits with 7 Hamming bits and an overall
+parity bit.
+
+4. Pipeline
+===========
+
+4.1 Completion to response
+--------------------------
+
+The completion register at the pin drives the body SRAM address directly,
+because the macro's own input register is the next stage. Each row below is
+one clock edge, without contention.
+
+====== ========================================================================
+Edge   Completion to response write (limit 7)
+====== ========================================================================
+0      Completion handshake, registered at the pin
+1      Body SRAM samples the slot; busy and abort_pending are committed and
+       abort_pending is sampled
+2      Read data registered beside the SRAM
+3      SEC-DED correction, gathered at the poster
+4      OQ context SRAM samples the queue number
+5      Context registered
+6      Element address and space check into the AW pin register;
+       ``axi_awvalid`` is seen
+7      Spare
+====== ========================================================================
+
+4.2 TMF to scan end
+-------------------
+
+Each row below is one clock edge, with no TMF active and no command in flight.
+
+========== ====================================================================
+Edge       TMF parse to scan end (limit 262)
+========== ====================================================================
+0          TMF leaves the parser
+1          Table write; criteria registered at the banks; scan_eligible loaded
+2          Slot 0 sampled in every bank
+3          Slot 0 read data registered
+4          Slot 0 decoded and compared
+5          Slot 0 marked; one slot a cycle follows
+257-262    Slot 255 sampled at 257, marked at 260; abort-end valid by 262
+========== ====================================================================
+
+4.3 Context bank ports
+----------------------
+
+The key SRAM serves the scan and the allocation writes only. During a scan
+the scan owns the key port. An allocation's key write waits in the bank's key
+write queue of 4 entries and is written in a cycle whose scan slot is not
+eligible, or in any cycle when no scan runs. A full scan therefore takes
+exactly 256 cycles in every bank, with or without traffic. The allocator skips
+a bank whose key write queue is full. At one command every 8 cycles, 32
+commands arrive during one scan, and round-robin choice puts at most 4 into
+one bank when BANKS is 8 or more.
+
+The body SRAM serves completion reads before allocation writes.
+
+``busy``, ``abort_pending`` and ``scan_eligible`` of a bank take up to three
+updates in one cycle:
+
+- allocation: set ``busy``, clear ``abort_pending`` and ``scan_eligible``
+- completion commit: clear all three, sampling ``abort_pending`` first
+- scan mark: set ``abort_pending`` where ``busy`` and ``scan_eligible`` are
+  set and no commit of that slot occurs in the same cycle
+
+At scan start ``scan_eligible`` is loaded from ``busy``.
+
+4.4 Fence and TMF hold
+----------------------
+
+A TMF is a fence. Its scan starts only when the parser is stopped, every
+command that the parser handed over before is allocated (``busy`` set, key
+written or queued, body written, command descriptor accepted by the
+descriptor mux) and every key write queue is empty. At that cycle
+``scan_eligible`` is loaded, the abort-start descriptor is queued, the fence
+is released and the TMF's inbound queue is released.
+
+The fetch holds the TMF's inbound queue from the moment it fetches the TMF
+until the scan starts, and other queues keep flowing. This keeps one command
+every 8 cycles while a TMF waits for an earlier one to drain, and it makes the
+scan start the TMF's point of arrival for all other queues.
+
+4.5 Count
+---------
+
+The active TMF keeps one count from its scan start: plus one for each mark,
+minus one for each commit that samples ``abort_pending`` set. The abort-end
+descriptor carries the count at the scan end. The TMF response is requested
+when the scan has ended and the count is zero. The response carries the
+abort-pending commits split by the completion's data-committed flag.
+
+5. Unit interfaces
+==================
+
+Internal handshakes transfer on a rising edge of ``clk`` where valid and ready
+are both high. A valid, once raised, holds with its data until the transfer.
+The interfaces between units are listed below, by source.
+
+5.1 Sideband crossing
+---------------------
+
+The crossing delivers doorbells as pulses, which are always taken.
+
+========================== ========================================================
+Signal                     Meaning
+========================== ========================================================
+iq_db_valid, queue, index  One-cycle pulse per IQ doorbell, with the new PI
+oq_db_valid, queue, index  One-cycle pulse per OQ doorbell, with the new CI
+irq_valid, ready, vector   Interrupt request from the poster
+========================== ========================================================
+
+5.2 Fetch, staging and parser
+-----------------------------
+
+The fetch owns the IQ context SRAM and the staging write port.
+
+========================== ========================================================
+Signal                     Meaning
+========================== ========================================================
+rd_req_*                   AXI read request: address and beats less one
+rd_data_*                  Read beats, one cycle after the pin, never stalled, so
+                           the fetch reserves staging before it reads
+fetch_wr_*, fetch_wd_*     CI write-back: address and beats less one, then data
+                           beats with strobes and last
+stage_wr_*                 Staging row write, taken at the edge
+stage_rd_*                 Staging row read. ``rd_valid`` with ``rd_ready`` (low
+                           while a write takes the port) samples ``rd_row``, and
+                           ``rd_data_valid`` with ``rd_data`` follow two edges
+                           later
+iu_valid, ready, row,      One IU in staging from row ``iu_row`` (row 0 holds
+queue, error               bytes 0 to 31, row 1 bytes 32 to 63), its queue and a
+                           read error flag. The parser raises ``iu_ready`` when
+                           it has read the rows, which frees them
+admit_valid, admit_queue   Pulse when the fetch commits to one IU of IQ q
+tmf_release_*              From the TMF engine, a pulse at scan start that
+                           releases the held IQ
+========================== ========================================================
+
+The fetch detects a TMF by its type byte while it aligns the IU, and holds
+its queue from then on. It uses ``oq_room[q]`` to choose queues, and ignores
+``oq_room[q]`` for two cycles after admitting q.
+
+5.3 Parser hand-off
+-------------------
+
+The parser hands over IUs strictly in fetch order, one at a time.
+
+========================== ========================================================
+Signal                     Meaning
+========================== ========================================================
+cmd_*                      Command to the allocator: queue, request ID, LUN,
+                           direction, length, SGL address and CDB
+tmf_*                      TMF to the TMF engine: queue, request ID, LUN,
+                           function and target request ID
+fence                      From the TMF engine. While it is high, the parser
+                           raises no new ``cmd_valid``
+unknown_iu                 Pulse for an unknown IU type
+iu_drop_valid, queue       Pulse with the queue of an IU that gets no response
+                           (unknown type or read error)
+========================== ========================================================
+
+5.4 Banks, allocator and TMF engine
+-----------------------------------
+
+The bank section answers completion lookups at a fixed latency.
+
+========================== ========================================================
+Signal                     Meaning
+========================== ========================================================
+alloc_idle                 No command between parser and banks, every command
+                           descriptor accepted by the descriptor mux, and every
+                           key write queue empty
+cpl_lookup_*               From the poster's pin register, combinational: tag and
+                           data-committed flag of a task completion. The body
+                           SRAM samples at the next edge
+cpl_body_*                 Three cycles after ``cpl_lookup_valid``: corrected
+                           body data, uncorrectable flag, sampled
+                           ``abort_pending``, and whether the slot was busy
+scan_start, scan_*         Pulse with the criteria: queue, request ID, LUN and
+                           the use-queue and use-request flags
+scan_done                  Pulse after the last mark of the scan
+scan_marks                 Marks in the cycle, all banks
+abort_commit_*             A commit that sampled ``abort_pending``, with its
+                           data-committed flag
+cmd_desc_*, abort_desc_*   Descriptors to the descriptor mux
+tmf_resp_*                 TMF response request to the poster: queue, request ID,
+                           function and the two counts
+task_count                 Tasks allocated and not committed
+========================== ========================================================
+
+5.5 Poster and configuration
+----------------------------
+
+The poster owns the OQ context SRAM, the completion pin register and the
+outbound indices.
+
+========================== ========================================================
+Signal                     Meaning
+========================== ========================================================
+oq_room                    Registered, bit q is set while OQ q has room for one
+                           more owed response (interface specification, 5.4)
+cfg_*                      Configuration packet to the registers: write flag,
+                           address, read tag and data. ``cfg_ready`` low stalls
+                           the completion link
+iq_ctx_*, oq_ctx_*         Context access, with ``req_word`` = {queue, word}. A
+                           write is a read-modify-write of one 64-bit word by the
+                           SRAM's owner, which also resets the queue's indices on
+                           a write to word 2. A read answers on ``rsp_valid``
+rb_desc_*                  Read-back descriptor
+ecc_*_arm, ecc_*_mask      Injection request. ``ecc_*_done`` pulses when applied
+ecc_*_corrected,           Event counts of the cycle
+ecc_*_uncorrectable
+post_wr_*, post_wd_*       Response and PI write-back requests
+========================== ========================================================
+
+The AXI master gives the poster's write request priority, and its AW pin
+register takes a request in the cycle after it is raised, so that
+``axi_awvalid`` rises at edge 6 of the completion pipeline.
+
+6. Clocks, resets and modes
+===========================
+
+The design has two clock domains and two modes.
+
+========== ========== ====================== ============= =====================
+Clock      Port       Period, functional     Period, shift Registers
+========== ========== ====================== ============= =====================
+Fabric     clk        0.833 ns (1.2 GHz)     10 ns         All but the sideband
+                                                           front end
+PCIe       pcie_clk   1.0 ns, asynchronous   10 ns         Doorbell and
+                                                           interrupt sideband
+========== ========== ====================== ============= =====================
+
+========== ===================== ==============================================
+Mode       Constraints           Case analysis
+========== ===================== ==============================================
+func       constraints/func.sdc  ``scan_en`` = 0
+shift      constraints/shift.sdc ``scan_en`` = 1, both clocks at 100 MHz
+========== ===================== ==============================================
+
+There is no on-chip clock mux. In shift mode the tester drives both clock
+ports at 100 MHz, so chains never cross domains: chain 15 holds the
+``pcie_clk`` registers and chains 0 to 14 the ``clk`` registers. Scan uses
+mux-D flops, swapped in and stitched by location in the layout flow. Clock
+gates are ICG cells behind the ``clock_gate`` wrapper with the test enable
+tied to ``scan_en``.
+
+Each reset is synchronised into its own domain by a two-flop synchroniser
+followed by one registered stage, and is used as a synchronous reset, because
+ASAP7 scan flops have no asynchronous reset. Each reset is also synchronised
+into the other domain and holds that side of both crossing FIFOs in reset.
+The behaviour and minimum length of each reset are given in the interface
+specification, section 8.
