@@ -392,7 +392,8 @@ FTL.
 
 A TMF IU is queued in the open-TMF table of 32 entries and executed one at a
 time, in fetch order. When the engine fetches a TMF from IQ q, IQ q is held
-until that TMF's scan starts. The scan start is the TMF's point of arrival for
+until that TMF's scan starts, and no IU of IQ q, command or TMF, is fetched
+meanwhile. The scan start is the TMF's point of arrival for
 every other queue: commands fetched from other queues before it are treated
 as having arrived before the TMF, and commands behind the TMF in IQ q are
 fetched after it.
@@ -414,7 +415,9 @@ LUN RESET             Same LUN, any queue
 The scan ends with an abort-end descriptor that carries the number of marked
 tasks not yet completed. The FTL must return the completions of the tasks
 that it drops for an abort only after that TMF's abort-end descriptor. Other
-completions may arrive at any time, also during the scan. When the scan has
+completions may arrive at any time, also during the scan. A marked task that the FTL completes before it takes the abort-start is
+still reported TASK ABORTED by revision A and counted, with its
+data-committed flag, at its commit. When the scan has
 ended and every marked task has completed, the TMF response is written with
 two counts: marked tasks completed without and with the data-committed flag.
 The next TMF then starts.
@@ -431,7 +434,14 @@ responses are not yet written, owed(q). IQ q is fetched only while
 response on OQ q and free(q) the free elements of OQ q. Every response
 therefore finds its elements, and a full OQ never stops completions or other
 queues. A response is written when free(q) >= n(q). TMF responses have their
-own request and space check.
+own request and space check. A response whose OQ lacks space waits in the
+poster's staging without stopping the completion link or other OQs.
+
+Revision B writes a normal response only when at least two elements stay
+free after it, free(q) >= n(q) + 2, and keeps the last two for TMF responses.
+Under revision B every OQ must therefore hold at least n(q) + 3 elements, or
+its responses can wait for ever. At most two responses of one OQ (one when
+n(q) is 2 or more) can then wait for the reserve.
 
 5.5 Interrupts
 --------------
