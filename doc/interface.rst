@@ -181,7 +181,8 @@ Bytes   Bits  Field
 
 The fields of the TMF IU are listed below. The function codes are those of
 SAM: ABORT TASK 0x01, ABORT TASK SET 0x02, CLEAR TASK SET 0x04 and LUN RESET
-0x08. Any other code is treated as CLEAR TASK SET.
+0x08. Any other code is treated as CLEAR TASK SET and is reported as 0x04
+in the descriptors and the TMF response.
 
 ======= ===== ==================================================================
 Bytes   Bits  Field

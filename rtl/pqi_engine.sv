@@ -428,9 +428,178 @@ module pqi_engine
   // Context banks, allocator, crossbar and TMF engine
   // --------------------------------------------------------------------------
 
-  // BEGIN bank section
+  // Allocator and crossbar
+  logic                          alloc_write;
+  logic [BANKS-1:0]              alloc_select;
+  logic [SLOT_W-1:0]             alloc_slot;
+  logic [KEY_W-1:0]              alloc_key;
+  logic [BODY_W-1:0]             alloc_body;
+  logic                          alloc_stage_free;
+  logic [BANKS-1:0]              xbar_available;
+  logic [BANKS-1:0][SLOT_W-1:0]  xbar_free_slot;
+  logic                          xbar_keys_empty;
+  logic                          xbar_commit;
 
-  // END bank section
+  // Crossbar and banks
+  logic [BANKS-1:0]              bank_alloc_new;
+  logic [BANKS-1:0]              bank_alloc_write;
+  logic [SLOT_W-1:0]             bank_alloc_slot;
+  logic [KEY_W-1:0]              bank_alloc_key;
+  logic [BODY_W-1:0]             bank_alloc_body;
+  logic [BANKS-1:0]              bank_lookup_hit;
+  logic [SLOT_W-1:0]             bank_lookup_slot;
+  logic [BANKS-1:0]              bank_lookup_busy;
+  logic [BANKS-1:0]              bank_lookup_abort;
+  logic [BANKS-1:0][BODY_W-1:0]  bank_body_word;
+  logic                          bank_scan_start;
+  logic [QUEUE_W-1:0]            bank_scan_queue;
+  logic [REQUEST_W-1:0]          bank_scan_request_id;
+  logic [LUN_W-1:0]              bank_scan_lun;
+  logic                          bank_scan_use_queue;
+  logic                          bank_scan_use_request;
+  logic [BANKS-1:0]              bank_scan_mark;
+  logic [BANKS-1:0]              bank_scan_last;
+  logic [BANKS-1:0]              bank_key_corrected;
+  logic [BANKS-1:0]              bank_key_uncorrectable;
+  logic [BANKS-1:0]              bank_free_valid;
+  logic [BANKS-1:0][SLOT_W-1:0]  bank_free_slot;
+  logic [BANKS-1:0]              bank_key_full;
+  logic [BANKS-1:0]              bank_key_empty;
+
+  ctx_alloc #(
+    .BANKS                  (BANKS)
+  ) u_ctx_alloc (
+    .clk                    (clk),
+    .rst                    (rst_clk),
+    .cmd_valid              (cmd_valid),
+    .cmd_ready              (cmd_ready),
+    .cmd_queue              (cmd_queue),
+    .cmd_request_id         (cmd_request_id),
+    .cmd_lun                (cmd_lun),
+    .cmd_direction          (cmd_direction),
+    .cmd_length             (cmd_length),
+    .cmd_sgl_address        (cmd_sgl_address),
+    .cmd_cdb                (cmd_cdb),
+    .alloc_write            (alloc_write),
+    .alloc_select           (alloc_select),
+    .alloc_slot             (alloc_slot),
+    .alloc_key              (alloc_key),
+    .alloc_body             (alloc_body),
+    .alloc_stage_free       (alloc_stage_free),
+    .bank_available         (xbar_available),
+    .bank_free_slot         (xbar_free_slot),
+    .key_queues_empty       (xbar_keys_empty),
+    .commit_valid           (xbar_commit),
+    .cmd_desc_valid         (cmd_desc_valid),
+    .cmd_desc_ready         (cmd_desc_ready),
+    .cmd_desc_data          (cmd_desc_data),
+    .alloc_idle             (alloc_idle),
+    .ecc_key_arm            (ecc_key_arm),
+    .ecc_key_mask           (ecc_key_mask),
+    .ecc_key_done           (ecc_key_done),
+    .ecc_body_arm           (ecc_body_arm),
+    .ecc_body_mask          (ecc_body_mask),
+    .ecc_body_done          (ecc_body_done),
+    .task_count             (task_count)
+  );
+
+  bank_xbar #(
+    .BANKS                  (BANKS)
+  ) u_bank_xbar (
+    .clk                    (clk),
+    .rst                    (rst_clk),
+    .alloc_write            (alloc_write),
+    .alloc_select           (alloc_select),
+    .alloc_slot             (alloc_slot),
+    .alloc_key              (alloc_key),
+    .alloc_body             (alloc_body),
+    .alloc_stage_free       (alloc_stage_free),
+    .available              (xbar_available),
+    .free_slot              (xbar_free_slot),
+    .keys_empty             (xbar_keys_empty),
+    .commit_valid           (xbar_commit),
+    .cpl_lookup_valid       (cpl_lookup_valid),
+    .cpl_lookup_tag         (cpl_lookup_tag),
+    .cpl_lookup_committed   (cpl_lookup_committed),
+    .cpl_body_valid         (cpl_body_valid),
+    .cpl_body_data          (cpl_body_data),
+    .cpl_body_uncorrectable (cpl_body_uncorrectable),
+    .cpl_body_abort         (cpl_body_abort),
+    .cpl_body_busy          (cpl_body_busy),
+    .ecc_body_corrected     (ecc_body_corrected),
+    .ecc_body_uncorrectable (ecc_body_uncorrectable),
+    .scan_start             (scan_start),
+    .scan_queue             (scan_queue),
+    .scan_request_id        (scan_request_id),
+    .scan_lun               (scan_lun),
+    .scan_use_queue         (scan_use_queue),
+    .scan_use_request       (scan_use_request),
+    .scan_done              (scan_done),
+    .scan_marks             (scan_marks),
+    .abort_commit_valid     (abort_commit_valid),
+    .abort_commit_committed (abort_commit_committed),
+    .ecc_key_corrected      (ecc_key_corrected),
+    .ecc_key_uncorrectable  (ecc_key_uncorrectable),
+    .bank_alloc_new         (bank_alloc_new),
+    .bank_alloc_write       (bank_alloc_write),
+    .bank_alloc_slot        (bank_alloc_slot),
+    .bank_alloc_key         (bank_alloc_key),
+    .bank_alloc_body        (bank_alloc_body),
+    .bank_lookup_hit        (bank_lookup_hit),
+    .bank_lookup_slot       (bank_lookup_slot),
+    .bank_lookup_busy       (bank_lookup_busy),
+    .bank_lookup_abort      (bank_lookup_abort),
+    .bank_body_word         (bank_body_word),
+    .bank_scan_start        (bank_scan_start),
+    .bank_scan_queue        (bank_scan_queue),
+    .bank_scan_request_id   (bank_scan_request_id),
+    .bank_scan_lun          (bank_scan_lun),
+    .bank_scan_use_queue    (bank_scan_use_queue),
+    .bank_scan_use_request  (bank_scan_use_request),
+    .bank_scan_mark         (bank_scan_mark),
+    .bank_scan_last         (bank_scan_last),
+    .bank_key_corrected     (bank_key_corrected),
+    .bank_key_uncorrectable (bank_key_uncorrectable),
+    .bank_free_valid        (bank_free_valid),
+    .bank_free_slot         (bank_free_slot),
+    .bank_key_full          (bank_key_full),
+    .bank_key_empty         (bank_key_empty)
+  );
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    ctx_bank u_ctx_bank (
+      .clk                  (clk),
+      .rst                  (rst_clk),
+      .alloc_new            (bank_alloc_new[k]),
+      .alloc_write          (bank_alloc_write[k]),
+      .alloc_slot           (bank_alloc_slot),
+      .alloc_key            (bank_alloc_key),
+      .alloc_body           (bank_alloc_body),
+      .lookup_hit           (bank_lookup_hit[k]),
+      .lookup_slot          (bank_lookup_slot),
+      .lookup_busy          (bank_lookup_busy[k]),
+      .lookup_abort         (bank_lookup_abort[k]),
+      .body_word            (bank_body_word[k]),
+      .scan_start           (bank_scan_start),
+      .scan_queue           (bank_scan_queue),
+      .scan_request_id      (bank_scan_request_id),
+      .scan_lun             (bank_scan_lun),
+      .scan_use_queue       (bank_scan_use_queue),
+      .scan_use_request     (bank_scan_use_request),
+      .scan_mark            (bank_scan_mark[k]),
+      .scan_last            (bank_scan_last[k]),
+      .key_corrected        (bank_key_corrected[k]),
+      .key_uncorrectable    (bank_key_uncorrectable[k]),
+      .free_valid           (bank_free_valid[k]),
+      .free_slot            (bank_free_slot[k]),
+      .key_full             (bank_key_full[k]),
+      .key_empty            (bank_key_empty[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // TMF engine and descriptor link
+  // --------------------------------------------------------------------------
 
   tmf_engine u_tmf_engine (
     .clk                    (clk),

@@ -93,10 +93,9 @@ package pqi_pkg;
   // SEC-DED check bit masks
   // --------------------------------------------------------------------------
 
-  // Data bit i sits at Hamming position i + 3 counted over the positions that
-  // are not powers of two. Check bit j covers the data bits whose position
-  // has bit j set. The top check bit is the parity of the other bits of the
-  // word, check bits included.
+  // Data bit i takes the i-th Hamming position from 3 up that is not a power
+  // of two, and check bit j covers the data bits whose position has bit j
+  // set. The top check bit is the parity of all other bits of the word.
   localparam int KEY_HAMMING_W  = 6;
   localparam int BODY_HAMMING_W = 7;
 
@@ -118,5 +117,13 @@ package pqi_pkg;
     120'hffffffff00000001fffffffc000000,
     120'hfffffffffffffffe00000000000000
   };
+
+  // --------------------------------------------------------------------------
+  // Inbound path latency
+  // --------------------------------------------------------------------------
+
+  // Cycles from the handshake of a TMF IU's last AXI read beat at the pin to
+  // its hand-off by the parser, with the parser idle and the TMF engine ready
+  localparam int TMF_PARSE_DELAY = 6;
 
 endpackage

@@ -1,0 +1,358 @@
+// ============================================================================
+// ctx_bank.sv : one context bank of 256 task slots
+// ============================================================================
+
+module ctx_bank
+  import pqi_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // Allocation
+  input  logic                  alloc_new,
+  input  logic                  alloc_write,
+  input  logic [SLOT_W-1:0]     alloc_slot,
+  input  logic [KEY_W-1:0]      alloc_key,
+  input  logic [BODY_W-1:0]     alloc_body,
+
+  // Completion lookup
+  input  logic                  lookup_hit,
+  input  logic [SLOT_W-1:0]     lookup_slot,
+  output logic                  lookup_busy,
+  output logic                  lookup_abort,
+  output logic [BODY_W-1:0]     body_word,
+
+  // Scan
+  input  logic                  scan_start,
+  input  logic [QUEUE_W-1:0]    scan_queue,
+  input  logic [REQUEST_W-1:0]  scan_request_id,
+  input  logic [LUN_W-1:0]      scan_lun,
+  input  logic                  scan_use_queue,
+  input  logic                  scan_use_request,
+  output logic                  scan_mark,
+  output logic                  scan_last,
+  output logic                  key_corrected,
+  output logic                  key_uncorrectable,
+
+  // Status
+  output logic                  free_valid,
+  output logic [SLOT_W-1:0]     free_slot,
+  output logic                  key_full,
+  output logic                  key_empty
+);
+
+  localparam int DEPTH = 4;
+
+  logic [SLOTS-1:0]          busy;
+  logic [SLOTS-1:0]          abort_pending;
+  logic [SLOTS-1:0]          scan_eligible;
+  logic [SLOTS-1:0]          alloc_onehot;
+  logic [SLOTS-1:0]          commit_onehot;
+  logic [SLOTS-1:0]          mark_onehot;
+
+  logic                      scanning;
+  logic [SLOT_W-1:0]         scan_pointer;
+  logic [SLOT_W-1:0]         scan_following;
+  logic                      next_eligible;
+  logic                      scan_active;
+  logic [SLOT_W-1:0]         read_slot;
+  logic                      read_eligible;
+  logic                      read_now;
+  logic                      read1_valid;
+  logic                      read1_position;
+  logic [SLOT_W-1:0]         read1_slot;
+  logic                      read2_valid;
+  logic                      read2_position;
+  logic [SLOT_W-1:0]         read2_slot;
+  logic [KEY_W-1:0]          key_word;
+  logic                      match_valid;
+  logic                      match_position;
+  logic [SLOT_W-1:0]         match_slot;
+
+  logic [KEY_DATA_W-1:0]     key_data;
+  logic [KEY_HAMMING_W-1:0]  key_syndrome;
+  logic                      key_parity;
+  logic [KEY_DATA_W-1:0]     key_flip;
+  logic [KEY_DATA_W-1:0]     key_fixed;
+  logic                      key_single;
+  logic                      key_double;
+  logic                      key_match;
+
+  logic [SLOT_W+KEY_W-1:0]   queue_entry [DEPTH];
+  logic [1:0]                queue_head;
+  logic [1:0]                queue_tail;
+  logic [2:0]                queue_count;
+  logic                      key_write;
+  logic [SLOT_W-1:0]         head_slot;
+  logic [KEY_W-1:0]          head_key;
+  logic [KEY_W-1:0]          key_rdata;
+
+  logic                      body_write;
+  logic [BODY_W-1:0]         body_rdata;
+
+  logic [SLOTS-1:0]          free_vector;
+  logic [15:0]               group_free;
+  logic [15:0][3:0]          group_first;
+  logic [3:0]                first_group;
+  logic                      any_free;
+
+  // --------------------------------------------------------------------------
+  // Slot decoders
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      alloc_onehot[i]  = alloc_new & (alloc_slot == SLOT_W'(i));
+      commit_onehot[i] = lookup_hit & (lookup_slot == SLOT_W'(i));
+      mark_onehot[i]   = match_valid & (match_slot == SLOT_W'(i));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot flops
+  // --------------------------------------------------------------------------
+
+  // An allocated slot is free, so its abort_pending and scan_eligible are
+  // already clear. A mark that meets a commit of its slot is dropped by the
+  // commit term.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy          <= '0;
+      abort_pending <= '0;
+    end else begin
+      busy          <= alloc_onehot | (busy & ~commit_onehot);
+      abort_pending <= (abort_pending | mark_onehot) & ~commit_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_start)
+      scan_eligible <= busy & ~commit_onehot;
+    else
+      scan_eligible <= scan_eligible & ~commit_onehot;
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_busy  <= lookup_hit & busy[lookup_slot];
+    lookup_abort <= lookup_hit & abort_pending[lookup_slot];
+  end
+
+  // --------------------------------------------------------------------------
+  // Scan pointer and key port
+  // --------------------------------------------------------------------------
+
+  // Slots that are not eligible are not read, and their cycles go to queued
+  // key writes. The eligibility of the next slot is registered a cycle ahead
+  // to keep the 256-way select off the key port. Slot 0 is read in the start
+  // cycle and slot 1 is looked up then, before scan_eligible is loaded, so
+  // both are decided on busy.
+  assign scan_active   = scan_start | scanning;
+  assign read_slot     = scan_start ? '0 : scan_pointer;
+  assign read_eligible = scan_start ? busy[0] : next_eligible;
+  assign read_now      = scan_active & read_eligible;
+  assign key_write     = ~read_now & (queue_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scanning       <= 1'b0;
+      scan_pointer   <= '0;
+      scan_following <= '0;
+    end else if (scan_start) begin
+      scanning       <= 1'b1;
+      scan_pointer   <= SLOT_W'(1);
+      scan_following <= SLOT_W'(2);
+    end else if (scanning) begin
+      scanning       <= scan_pointer != '1;
+      scan_pointer   <= scan_pointer + 1'b1;
+      scan_following <= scan_following + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_start)
+      next_eligible <= busy[1] & ~(lookup_hit & (lookup_slot == SLOT_W'(1)));
+    else
+      next_eligible <= scan_eligible[scan_following] & ~(lookup_hit & (lookup_slot == scan_following));
+  end
+
+  assign head_slot = queue_entry[queue_head][SLOT_W+KEY_W-1:KEY_W];
+  assign head_key  = queue_entry[queue_head][KEY_W-1:0];
+
+  sram_256x34 u_key (
+    .clk   (clk),
+    .ce    (read_now | key_write),
+    .we    (key_write),
+    .addr  (read_now ? read_slot : head_slot),
+    .wdata (head_key),
+    .rdata (key_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Scan pipeline
+  // --------------------------------------------------------------------------
+
+  // Each stage drops its slot when a commit clears it, so a slot reaches the
+  // mark only while it is still eligible.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read1_valid    <= 1'b0;
+      read1_position <= 1'b0;
+      read2_valid    <= 1'b0;
+      read2_position <= 1'b0;
+      match_valid    <= 1'b0;
+      match_position <= 1'b0;
+    end else begin
+      read1_valid    <= read_now & ~(lookup_hit & (lookup_slot == read_slot));
+      read1_position <= scan_active;
+      read2_valid    <= read1_valid & ~(lookup_hit & (lookup_slot == read1_slot));
+      read2_position <= read1_position;
+      match_valid    <= read2_valid & key_match & ~(lookup_hit & (lookup_slot == read2_slot));
+      match_position <= read2_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read1_slot <= read_slot;
+    read2_slot <= read1_slot;
+    key_word   <= key_rdata;
+    match_slot <= read2_slot;
+  end
+
+  // Key SEC-DED
+  assign key_data = key_word[KEY_DATA_W-1:0];
+
+  always_comb begin
+    for (int j = 0; j < KEY_HAMMING_W; j++)
+      key_syndrome[j] = ^(key_data & KEY_CHECK_MASK[j]) ^ key_word[KEY_DATA_W+j];
+  end
+
+  assign key_parity = ^key_word;
+
+  always_comb begin
+    for (int i = 0; i < KEY_DATA_W; i++) begin
+      logic [KEY_HAMMING_W-1:0] column;
+      for (int j = 0; j < KEY_HAMMING_W; j++)
+        column[j] = KEY_CHECK_MASK[j][i];
+      key_flip[i] = key_parity & (key_syndrome == column);
+    end
+  end
+
+  // Odd parity with a syndrome that names no position is three or more bad
+  // bits, and is treated as uncorrectable.
+  always_comb begin
+    logic known;
+    known = (key_syndrome == '0) | (|key_flip);
+    for (int j = 0; j < KEY_HAMMING_W; j++)
+      known = known | (key_syndrome == KEY_HAMMING_W'(1 << j));
+    key_single = key_parity & known;
+    key_double = (key_syndrome != '0) & ~key_single;
+  end
+
+  assign key_fixed = key_data ^ key_flip;
+
+  // An uncorrectable key matches every scan
+  assign key_match = key_double |
+                     ((key_fixed[KEY_LUN +: LUN_W] == scan_lun) &
+                      (~scan_use_queue | (key_fixed[KEY_QUEUE +: QUEUE_W] == scan_queue)) &
+                      (~scan_use_request | (key_fixed[KEY_REQUEST +: REQUEST_W] == scan_request_id)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_corrected     <= 1'b0;
+      key_uncorrectable <= 1'b0;
+      scan_mark         <= 1'b0;
+      scan_last         <= 1'b0;
+    end else begin
+      key_corrected     <= read2_valid & key_single & ~(lookup_hit & (lookup_slot == read2_slot));
+      key_uncorrectable <= read2_valid & key_double & ~(lookup_hit & (lookup_slot == read2_slot));
+      scan_mark         <= match_valid & ~(lookup_hit & (lookup_slot == match_slot));
+      scan_last         <= match_position & (match_slot == '1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Key write queue
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (alloc_new)
+        queue_tail <= queue_tail + 1'b1;
+      if (key_write)
+        queue_head <= queue_head + 1'b1;
+      if (alloc_new && !key_write)
+        queue_count <= queue_count + 1'b1;
+      else if (!alloc_new && key_write)
+        queue_count <= queue_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_new)
+      queue_entry[queue_tail] <= {alloc_slot, alloc_key};
+  end
+
+  assign key_full  = queue_count == 3'(DEPTH);
+  assign key_empty = queue_count == '0;
+
+  // --------------------------------------------------------------------------
+  // Body port
+  // --------------------------------------------------------------------------
+
+  // A completion read takes the port, and the allocation body write waits
+  assign body_write = alloc_write & ~lookup_hit;
+
+  sram_256x128 u_body (
+    .clk   (clk),
+    .ce    (lookup_hit | body_write),
+    .we    (body_write),
+    .addr  (lookup_hit ? lookup_slot : alloc_slot),
+    .wdata (alloc_body),
+    .rdata (body_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    body_word <= body_rdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Free slot finder
+  // --------------------------------------------------------------------------
+
+  assign free_vector = ~busy;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_free[g]  = |free_vector[g*16 +: 16];
+      group_first[g] = '0;
+      for (int i = 15; i >= 0; i--)
+        if (free_vector[g*16 + i])
+          group_first[g] = 4'(i);
+    end
+  end
+
+  always_comb begin
+    first_group = '0;
+    for (int g = 15; g >= 0; g--)
+      if (group_free[g])
+        first_group = 4'(g);
+  end
+
+  assign any_free = |group_free;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      free_valid <= 1'b0;
+    else
+      free_valid <= any_free;
+  end
+
+  always_ff @(posedge clk) begin
+    free_slot <= {first_group, group_first[first_group]};
+  end
+
+endmodule
