@@ -66,12 +66,13 @@ module queue_fetch
   output logic                 iu_error
 );
 
-  localparam int ENTRIES     = 32;
-  localparam int ENTRY_W     = 5;
-  localparam int BURSTS      = 8;
+  localparam int ENTRIES     = 16;
+  localparam int ENTRY_W     = 4;
+  localparam int BURSTS      = 5;
+  localparam int BURST_W     = 3;
 
-  // Grants are at least five cycles apart, so stage 5 keeps an IU's pieces
-  // until its last burst is pushed
+  // Grants are at least five cycles apart, so stages 3 and 5 keep an IU's
+  // values until its last burst is pushed
   localparam int GRANT_SPACE = 5;
 
   // --------------------------------------------------------------------------
@@ -106,10 +107,15 @@ module queue_fetch
   endfunction
 
   // min(elements x size, 4) in 16-byte chunks
-  function automatic logic [2:0] chunks_of(input logic [2:0] elements, input logic [3:0] size);
-    logic [6:0] product;
-    product = 7'(elements) * 7'(size);
-    return (product > 7'd4) ? 3'd4 : product[2:0];
+  function automatic logic [2:0] chunks_of(input logic [2:0] elements, input logic [1:0] size_class,
+                                           input logic [1:0] size);
+    if (elements == 3'd0)
+      return 3'd0;
+    if (size_class[1])
+      return (elements > 3'd4) ? 3'd4 : elements;
+    if (size_class[0] & (elements == 3'd1))
+      return {1'b0, size};
+    return 3'd4;
   endfunction
 
   // Beat masks of one burst: chunk positions odd .. odd + length - 1
@@ -118,6 +124,23 @@ module queue_fetch
     for (int position = 0; position < 6; position++)
       mask[position] = (position >= int'(odd)) && (position < int'(odd) + int'(length));
     return mask;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
+    return (entry == ENTRY_W'(ENTRIES - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
+  function automatic logic [BURST_W-1:0] next_burst(input logic [BURST_W-1:0] burst);
+    return (burst == BURST_W'(BURSTS - 1)) ? '0 : burst + 1'b1;
+  endfunction
+
+  // Elements of a command and of a TMF, from the element size class
+  function automatic logic [2:0] command_elements(input logic [1:0] size_class);
+    return size_class[1] ? 3'd4 : (size_class[0] ? 3'd2 : 3'd1);
+  endfunction
+
+  function automatic logic [2:0] tmf_elements(input logic size_one);
+    return size_one ? 3'd2 : 3'd1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -129,6 +152,16 @@ module queue_fetch
   logic [INDEX_W-1:0]  ci [QUEUES];
   logic [INDEX_W-1:0]  pi_next [QUEUES];
   logic [INDEX_W-1:0]  ci_next [QUEUES];
+  logic [INDEX_W-1:0]  pi_value;
+  logic [INDEX_W-1:0]  ci_value;
+  logic                index_clear;
+  logic                release_valid;
+  logic [QUEUE_W-1:0]  release_queue;
+  logic [QUEUES-1:0]   cfg_block_next;
+  logic [QUEUE_W-1:0]  cfg_block_queue;
+  logic                doorbell_valid;
+  logic [QUEUE_W-1:0]  doorbell_queue;
+  logic [INDEX_W-1:0]  doorbell_index;
   logic [QUEUES-1:0]   nonempty;
   logic [QUEUES-1:0]   enabled;
   logic [QUEUES-1:0]   held;
@@ -139,6 +172,13 @@ module queue_fetch
   logic [QUEUES-1:0]   commit_hit;
   logic [QUEUES-1:0]   release_hit;
   logic [QUEUES-1:0]   write_back_hit;
+  logic [QUEUES-1:0]   commit_onehot;
+  logic [QUEUES-1:0]   pi_select;
+  logic [INDEX_W-1:0]  selected_pi;
+  logic [INDEX_W-1:0]  doorbell_ci;
+  logic                doorbell_moves;
+  logic                doorbell_meets_commit;
+  logic                commit_leaves;
 
   // Arbiter
   logic [QUEUES-1:0]   request;
@@ -146,7 +186,7 @@ module queue_fetch
   logic [QUEUES-1:0]   choice;
   logic                grant_allowed;
   logic [2:0]          grant_gap;
-  logic [3:0]          burst_reserved;
+  logic [BURST_W:0]    burst_reserved;
   logic [ENTRY_W:0]    entries_used;
   logic [ENTRY_W-1:0]  alloc_pointer;
 
@@ -167,26 +207,26 @@ module queue_fetch
   logic                s2_valid;
   logic [QUEUE_W-1:0]  s2_queue;
   logic [ENTRY_W-1:0]  s2_entry;
-  logic [INDEX_W-1:0]  s2_pi;
+  logic [INDEX_W:0]    s2_difference;
   logic [INDEX_W-1:0]  s2_ci;
 
-  logic [255:0]        ctx_row;
   logic [INDEX_W:0]    ring_size;
-  logic [3:0]          ctx_size;
-  logic [INDEX_W:0]    pi_minus_ci;
-  logic [INDEX_W-1:0]  pi_plus_size_minus_ci;
+  logic [3:0]          element_size;
+  logic [INDEX_W-1:0]  available;
+  logic [INDEX_W:0]    to_end;
 
   logic                s3_valid;
   logic [QUEUE_W-1:0]  s3_queue;
   logic [ENTRY_W-1:0]  s3_entry;
   logic [63:4]         s3_base;
-  logic [INDEX_W-1:0]  s3_available;
-  logic [INDEX_W:0]    s3_to_end;
+  logic [2:0]          s3_available;
+  logic [2:0]          s3_to_end;
   logic [15:0]         s3_offset;
-  logic [3:0]          s3_size;
+  logic [1:0]          s3_size;
+  logic [1:0]          s3_size_class;
 
+  logic [1:0]          size_class;
   logic [2:0]          need_command;
-  logic [2:0]          need_tmf;
   logic [2:0]          read_elements;
   logic [2:0]          first_elements;
   logic [2:0]          total_chunks;
@@ -195,14 +235,11 @@ module queue_fetch
   logic                s4_valid;
   logic [QUEUE_W-1:0]  s4_queue;
   logic [ENTRY_W-1:0]  s4_entry;
-  logic [63:4]         s4_start;
-  logic [63:4]         s4_base;
+  logic [11:4]         s4_start_line;
   logic [2:0]          s4_first_chunks;
   logic [2:0]          s4_second_chunks;
-  logic [2:0]          s4_take_command;
-  logic [2:0]          s4_take_tmf;
-  logic                s4_short_command;
-  logic                s4_short_tmf;
+  logic [2:0]          s4_read_elements;
+  logic [1:0]          s4_size_class;
   logic [2:0]          s4_to_end;
 
   logic [8:0]          start_room;
@@ -217,14 +254,11 @@ module queue_fetch
   logic [58:0]         s5_base;
   logic                s5_odd [4];
   logic [2:0]          s5_length [4];
-  logic [2:0]          s5_take_command;
-  logic [2:0]          s5_take_tmf;
-  logic                s5_short_command;
-  logic                s5_short_tmf;
+  logic [2:0]          s5_read_elements;
+  logic [1:0]          s5_size_class;
   logic [2:0]          s5_to_end;
 
   logic [7:0]          iu_masks;
-  logic [2:0]          iu_beats;
   logic [3:0]          piece_count;
 
   logic [3:0]          s6_pending;
@@ -238,9 +272,9 @@ module queue_fetch
   // Burst queue
   logic [58:0]         burst_address [BURSTS];
   logic [1:0]          burst_len [BURSTS];
-  logic [2:0]          burst_write;
-  logic [2:0]          burst_read;
-  logic [3:0]          burst_count;
+  logic [BURST_W-1:0]  burst_write;
+  logic [BURST_W-1:0]  burst_read;
+  logic [BURST_W:0]    burst_count;
   logic                burst_pop;
 
   // Entries, one IU each, owning staging rows 2e and 2e + 1
@@ -249,24 +283,22 @@ module queue_fetch
   logic [ENTRIES-1:0]  entry_error;
   logic [QUEUE_W-1:0]  entry_queue [ENTRIES];
   logic [7:0]          entry_masks [ENTRIES];
-  logic [2:0]          entry_beats [ENTRIES];
-  logic [2:0]          entry_take_command [ENTRIES];
-  logic [2:0]          entry_take_tmf [ENTRIES];
-  logic                entry_short_command [ENTRIES];
-  logic                entry_short_tmf [ENTRIES];
+  logic [2:0]          entry_read_elements [ENTRIES];
+  logic [1:0]          entry_size_class [ENTRIES];
   logic [2:0]          entry_to_end [ENTRIES];
 
   // Alignment
   logic [ENTRY_W-1:0]  data_pointer;
   logic [ENTRY_W-1:0]  data_pointer_next;
-  logic [ENTRY_W-1:0]  load_pointer;
+  logic                load_next;
   logic                load_current;
   logic                current_valid;
   logic [QUEUE_W-1:0]  current_queue;
   logic [7:0]          current_masks;
-  logic [2:0]          current_beats;
-  logic [2:0]          current_take_command;
-  logic [2:0]          current_take_tmf;
+  logic [2:0]          current_read_elements;
+  logic [1:0]          current_size_class;
+  logic [2:0]          need_command_current;
+  logic [2:0]          need_tmf_current;
   logic                current_short_command;
   logic                current_short_tmf;
   logic [2:0]          current_to_end;
@@ -297,8 +329,9 @@ module queue_fetch
   logic [QUEUE_W-1:0]  c1_queue;
   logic [2:0]          c1_take;
   logic [2:0]          c1_to_end;
+  logic [QUEUES-1:0]   c1_onehot;
+  logic [QUEUES-1:0]   c2_onehot;
   logic                c1_tmf;
-  logic [INDEX_W-1:0]  c1_ci;
   logic                c2_valid;
   logic [QUEUE_W-1:0]  c2_queue;
   logic [INDEX_W-1:0]  c2_ci;
@@ -313,7 +346,17 @@ module queue_fetch
   logic                sram_write;
   logic [5:0]          sram_address;
   logic [255:0]        sram_wdata;
+  // Reserved bits of the row are not read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0]        sram_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Context fields of the last row read
+  logic [63:0]         ctx_base;
+  logic [63:0]         ctx_write_back;
+  logic [11:0]         ctx_last_index;
+  logic [3:0]          ctx_element_size;
+  logic [255:0]        ctx_row;
 
   // Configuration access
   typedef enum logic [2:0] {
@@ -324,7 +367,6 @@ module queue_fetch
   logic [QUEUE_W-1:0]  cfg_queue;
   logic [1:0]          cfg_word;
   logic [63:0]         cfg_data;
-  logic [QUEUES-1:0]   cfg_block;
   logic                cfg_sram_read;
   logic                cfg_sram_write;
   logic [255:0]        cfg_merged;
@@ -332,7 +374,7 @@ module queue_fetch
 
   // Write-back
   typedef enum logic [2:0] {
-    WB_IDLE, WB_READ, WB_HOLD, WB_FORM, WB_SEND
+    WB_IDLE, WB_PICK, WB_READ, WB_HOLD, WB_FORM, WB_SEND
   } wb_state_t;
   wb_state_t           wb_state;
   logic [QUEUES-1:0]   wb_above;
@@ -341,20 +383,53 @@ module queue_fetch
   logic [INDEX_W-1:0]  wb_ci;
   logic                wb_sram_read;
   logic [2:0]          wb_lane;
+  logic [7:0]          group_high;
+  logic [7:0]          group_any;
+  logic [7:0]          group_choice;
+  logic [2:0]          wb_group;
+  logic                wb_group_high;
+  logic [7:0]          member_request;
+  logic [7:0]          member_choice;
 
   // --------------------------------------------------------------------------
   // Per-queue indices and flags
   // --------------------------------------------------------------------------
 
+  // Doorbells are registered at the input
+  always_ff @(posedge clk) begin
+    if (rst)
+      doorbell_valid <= 1'b0;
+    else
+      doorbell_valid <= iq_db_valid;
+    doorbell_queue <= iq_db_queue;
+    doorbell_index <= iq_db_index;
+  end
+
+  // Releases are registered at the input
+  always_ff @(posedge clk) begin
+    if (rst)
+      release_valid <= 1'b0;
+    else
+      release_valid <= tmf_release_valid;
+    release_queue <= tmf_release_queue;
+  end
+
+  // Each index array loads one shared value. The word 2 write that clears a
+  // queue's indices waits for a cycle without a doorbell or commit.
+  assign index_clear = rst | (cfg_sram_write & (cfg_word == 2'd2));
+  assign pi_value    = index_clear ? '0 : doorbell_index;
+  assign ci_value    = index_clear ? '0 : c2_ci;
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      doorbell_hit[q]   = iq_db_valid & (iq_db_queue == QUEUE_W'(q));
-      commit_hit[q]     = c2_valid & (c2_queue == QUEUE_W'(q));
-      release_hit[q]    = tmf_release_valid & (tmf_release_queue == QUEUE_W'(q));
+      doorbell_hit[q]   = doorbell_valid & (doorbell_queue == QUEUE_W'(q));
+      commit_onehot[q]  = c2_queue == QUEUE_W'(q);
+      commit_hit[q]     = c2_valid & commit_onehot[q];
+      release_hit[q]    = release_valid & (release_queue == QUEUE_W'(q));
       write_back_hit[q] = wb_sram_read & wb_onehot[q];
-      index_reset[q]    = cfg_sram_write & cfg_word == 2'd2 & (cfg_queue == QUEUE_W'(q));
-      pi_next[q] = index_reset[q] ? '0 : (doorbell_hit[q] ? iq_db_index : pi[q]);
-      ci_next[q] = index_reset[q] ? '0 : (commit_hit[q] ? c2_ci : ci[q]);
+      index_reset[q]    = cfg_sram_write & (cfg_word == 2'd2) & (cfg_queue == QUEUE_W'(q));
+      pi_next[q] = (rst | index_reset[q] | doorbell_hit[q]) ? pi_value : pi[q];
+      ci_next[q] = (rst | index_reset[q] | commit_hit[q]) ? ci_value : ci[q];
     end
   end
 
@@ -363,13 +438,20 @@ module queue_fetch
       pi[q] <= pi_next[q];
       ci[q] <= ci_next[q];
     end
-    if (rst) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        pi[q] <= '0;
-        ci[q] <= '0;
-      end
-    end
   end
+
+  // Emptiness is compared only for the queues that a doorbell or a commit
+  // changes
+  always_comb begin
+    doorbell_ci = '0;
+    for (int q = 0; q < QUEUES; q++)
+      if (doorbell_queue == QUEUE_W'(q))
+        doorbell_ci = ci[q];
+  end
+
+  assign doorbell_moves        = doorbell_index != doorbell_ci;
+  assign doorbell_meets_commit = doorbell_index != c2_ci;
+  assign commit_leaves         = selected_pi != c2_ci;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -380,7 +462,14 @@ module queue_fetch
       dirty    <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        nonempty[q] <= pi_next[q] != ci_next[q];
+        if (index_reset[q])
+          nonempty[q] <= 1'b0;
+        else if (doorbell_hit[q] & commit_hit[q])
+          nonempty[q] <= doorbell_meets_commit;
+        else if (doorbell_hit[q])
+          nonempty[q] <= doorbell_moves;
+        else if (commit_hit[q])
+          nonempty[q] <= commit_leaves;
 
         if (index_reset[q])
           enabled[q] <= cfg_data[CTX_ENABLE - 128];
@@ -408,14 +497,26 @@ module queue_fetch
   // Arbiter
   // --------------------------------------------------------------------------
 
+  // A grant shares the index selects with the commit, so it waits out the
+  // two cycles after an IU's last beat
+
   // The queue's own read in flight covers the two cycles in which oq_room
   // does not yet count its admit
-  assign request = nonempty & enabled & ~held & ~inflight & oq_room & ~cfg_block;
+  // The request is registered. A queue that a grant, a commit or a context
+  // access takes out of it is blocked by grant_gap, inflight or the block of
+  // the accepted access in the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst)
+      request <= '0;
+    else
+      request <= nonempty & enabled & ~held & ~inflight & oq_room & ~cfg_block_next;
+  end
 
   assign grant_allowed = (grant_gap == 3'd0)
                        & ((cfg_state == CFG_IDLE) | (cfg_state == CFG_WAIT))
-                       & (burst_reserved <= 4'(BURSTS - 4))
-                       & (entries_used < (ENTRY_W+1)'(ENTRIES));
+                       & (burst_reserved <= (BURST_W+1)'(BURSTS - 4))
+                       & (entries_used < (ENTRY_W+1)'(ENTRIES))
+                       & ~(beat & last_beat) & ~c1_valid;
 
   assign choice = round_robin(request, rr_above);
 
@@ -456,12 +557,12 @@ module queue_fetch
       burst_reserved <= '0;
     end else begin
       if (grant_valid)
-        alloc_pointer <= alloc_pointer + 1'b1;
+        alloc_pointer <= next_entry(alloc_pointer);
       entries_used <= entries_used + (ENTRY_W+1)'(grant_valid) - (ENTRY_W+1)'(present_release);
       burst_reserved <= burst_reserved
-                      + (grant_allowed & (|request) ? 4'd4 : 4'd0)
-                      - (s5_valid ? 4'd4 - piece_count : 4'd0)
-                      - 4'(burst_pop);
+                      + (grant_allowed & (|request) ? (BURST_W+1)'(4) : '0)
+                      - (s5_valid ? (BURST_W+1)'(4 - piece_count) : '0)
+                      - (BURST_W+1)'(burst_pop);
     end
   end
 
@@ -479,20 +580,22 @@ module queue_fetch
     end
   end
 
-  // The write-back samples its CI through the same select, in a cycle
-  // without a grant
-  assign ci_select   = grant_valid ? grant_onehot : wb_onehot;
+  // The commit and the write-back take the CI select in cycles without a
+  // grant, and the commit takes the PI select
+  assign ci_select   = c1_valid ? c1_onehot : (grant_valid ? grant_onehot : wb_onehot);
   assign selected_ci = select_index(ci, ci_select);
+  assign pi_select   = c2_valid ? c2_onehot : grant_onehot;
+  assign selected_pi = select_index(pi, pi_select);
 
   always_ff @(posedge clk) begin
-    s1_queue <= grant_queue;
-    s1_entry <= grant_entry;
-    s1_pi    <= select_index(pi, grant_onehot);
-    s1_ci    <= selected_ci;
-    s2_queue <= s1_queue;
-    s2_entry <= s1_entry;
-    s2_pi    <= s1_pi;
-    s2_ci    <= s1_ci;
+    s1_queue      <= grant_queue;
+    s1_entry      <= grant_entry;
+    s1_pi         <= selected_pi;
+    s1_ci         <= selected_ci;
+    s2_queue      <= s1_queue;
+    s2_entry      <= s1_entry;
+    s2_difference <= {1'b0, s1_pi} - {1'b0, s1_ci};
+    s2_ci         <= s1_ci;
   end
 
   // --------------------------------------------------------------------------
@@ -502,8 +605,8 @@ module queue_fetch
   // The fetch owns the port in the cycle after a grant, configuration next,
   // then the write-back
   assign cfg_sram_read  = ~grant_valid & (cfg_state == CFG_READ);
-  assign cfg_sram_write = ~grant_valid & (cfg_state == CFG_WRITE);
-  assign wb_sram_read   = ~grant_valid & ((cfg_state == CFG_IDLE) | (cfg_state == CFG_WAIT))
+  assign cfg_sram_write = ~grant_valid & ~doorbell_valid & ~c2_valid & (cfg_state == CFG_WRITE);
+  assign wb_sram_read   = ~grant_valid & ~c1_valid & ((cfg_state == CFG_IDLE) | (cfg_state == CFG_WAIT))
                         & (wb_state == WB_READ);
 
   always_comb begin
@@ -522,23 +625,36 @@ module queue_fetch
     .rdata (sram_rdata)
   );
 
-  // The row is held from the configuration read to its write, and no other
-  // read is started from the configuration read on
+  // The fields are held from the configuration read to its write, and no
+  // other read is started from the configuration read on. Reserved bits are
+  // not kept, so they read as zero.
   assign cfg_owns_row = (cfg_state == CFG_DATA) | (cfg_state == CFG_WRITE);
 
   always_ff @(posedge clk) begin
-    if (~cfg_owns_row)
-      ctx_row <= sram_rdata;
+    if (~cfg_owns_row) begin
+      ctx_base         <= sram_rdata[CTX_BASE +: 64];
+      ctx_write_back   <= sram_rdata[CTX_WRITE_BACK +: 64];
+      ctx_last_index   <= sram_rdata[CTX_LAST_INDEX +: INDEX_W];
+      ctx_element_size <= sram_rdata[CTX_ELEMENT_SIZE +: 4];
+    end
+  end
+
+  always_comb begin
+    ctx_row = '0;
+    ctx_row[CTX_BASE +: 64]               = ctx_base;
+    ctx_row[CTX_WRITE_BACK +: 64]         = ctx_write_back;
+    ctx_row[CTX_LAST_INDEX +: INDEX_W]    = ctx_last_index;
+    ctx_row[CTX_ELEMENT_SIZE +: 4]        = ctx_element_size;
   end
 
   // --------------------------------------------------------------------------
   // Stage 3: available elements, elements to the ring end, element offset
   // --------------------------------------------------------------------------
 
-  assign ring_size = {1'b0, ctx_row[CTX_LAST_INDEX +: INDEX_W]} + 1'b1;
-  assign ctx_size  = (ctx_row[CTX_ELEMENT_SIZE +: 4] == 4'd0) ? 4'd1 : ctx_row[CTX_ELEMENT_SIZE +: 4];
-  assign pi_minus_ci = {1'b0, s2_pi} - {1'b0, s2_ci};
-  assign pi_plus_size_minus_ci = INDEX_W'({1'b0, s2_pi} + ring_size - {1'b0, s2_ci});
+  assign ring_size    = {1'b0, ctx_last_index} + 1'b1;
+  assign element_size = (ctx_element_size == 4'd0) ? 4'd1 : ctx_element_size;
+  assign available    = s2_difference[INDEX_W] ? INDEX_W'(s2_difference + ring_size) : s2_difference[INDEX_W-1:0];
+  assign to_end       = ring_size - {1'b0, s2_ci};
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -547,27 +663,31 @@ module queue_fetch
       s3_valid <= s2_valid;
   end
 
+  // Held until the next IU, so stages 4 and 5 read them
   always_ff @(posedge clk) begin
-    s3_queue     <= s2_queue;
-    s3_entry     <= s2_entry;
-    s3_base      <= ctx_row[CTX_BASE + 4 +: 60];
-    s3_available <= pi_minus_ci[INDEX_W] ? pi_plus_size_minus_ci : pi_minus_ci[INDEX_W-1:0];
-    s3_to_end    <= ring_size - {1'b0, s2_ci};
-    s3_offset    <= 16'(s2_ci) * 16'(ctx_size);
-    s3_size      <= ctx_size;
+    if (s2_valid) begin
+      s3_queue     <= s2_queue;
+      s3_entry     <= s2_entry;
+      s3_base      <= ctx_base[63:4];
+      s3_available <= (|available[INDEX_W-1:3]) ? 3'd7 : available[2:0];
+      s3_to_end    <= (|to_end[INDEX_W:3]) ? 3'd7 : to_end[2:0];
+      s3_offset    <= 16'(s2_ci) * 16'(element_size);
+      s3_size      <= element_size[1:0];
+      s3_size_class <= {element_size == 4'd1, element_size <= 4'd3};
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: elements and chunks read, start address
+  // Stage 4: elements and chunks read, start line
   // --------------------------------------------------------------------------
 
   always_comb begin
-    need_command   = (s3_size == 4'd1) ? 3'd4 : ((s3_size <= 4'd3) ? 3'd2 : 3'd1);
-    need_tmf       = (s3_size == 4'd1) ? 3'd2 : 3'd1;
-    read_elements  = (s3_available < INDEX_W'(need_command)) ? s3_available[2:0] : need_command;
-    first_elements = (s3_to_end < (INDEX_W+1)'(read_elements)) ? s3_to_end[2:0] : read_elements;
-    total_chunks   = chunks_of(read_elements, s3_size);
-    first_chunks   = chunks_of(first_elements, s3_size);
+    size_class     = s3_size_class;
+    need_command   = command_elements(size_class);
+    read_elements  = (s3_available < need_command) ? s3_available : need_command;
+    first_elements = (s3_to_end < read_elements) ? s3_to_end : read_elements;
+    total_chunks   = chunks_of(read_elements, s3_size_class, s3_size);
+    first_chunks   = chunks_of(first_elements, s3_size_class, s3_size);
     if (first_chunks > total_chunks)
       first_chunks = total_chunks;
   end
@@ -582,15 +702,12 @@ module queue_fetch
   always_ff @(posedge clk) begin
     s4_queue         <= s3_queue;
     s4_entry         <= s3_entry;
-    s4_start         <= s3_base + {44'd0, s3_offset};
-    s4_base          <= s3_base;
+    s4_start_line    <= s3_base[11:4] + s3_offset[7:0];
     s4_first_chunks  <= first_chunks;
     s4_second_chunks <= total_chunks - first_chunks;
-    s4_take_command  <= (read_elements < need_command) ? read_elements : need_command;
-    s4_take_tmf      <= (read_elements < need_tmf) ? read_elements : need_tmf;
-    s4_short_command <= read_elements < need_command;
-    s4_short_tmf     <= read_elements < need_tmf;
-    s4_to_end        <= (s3_to_end > 13'd7) ? 3'd7 : s3_to_end[2:0];
+    s4_read_elements <= read_elements;
+    s4_size_class    <= size_class;
+    s4_to_end        <= s3_to_end;
   end
 
   // --------------------------------------------------------------------------
@@ -598,8 +715,8 @@ module queue_fetch
   // --------------------------------------------------------------------------
 
   // Chunks left before the next 4 KB line
-  assign start_room = 9'd256 - {1'b0, s4_start[11:4]};
-  assign base_room  = 9'd256 - {1'b0, s4_base[11:4]};
+  assign start_room = 9'd256 - {1'b0, s4_start_line};
+  assign base_room  = 9'd256 - {1'b0, s3_base[11:4]};
 
   always_comb begin
     piece_length[0] = (start_room < 9'(s4_first_chunks)) ? start_room[2:0] : s4_first_chunks;
@@ -620,18 +737,16 @@ module queue_fetch
     if (s4_valid) begin
       s5_queue         <= s4_queue;
       s5_entry         <= s4_entry;
-      s5_start         <= s4_start[63:5];
-      s5_base          <= s4_base[63:5];
-      s5_odd[0]        <= s4_start[4];
+      s5_start         <= 59'((s3_base + 60'(s3_offset)) >> 1);
+      s5_base          <= s3_base[63:5];
+      s5_odd[0]        <= s4_start_line[4];
       s5_odd[1]        <= 1'b0;
-      s5_odd[2]        <= s4_base[4];
+      s5_odd[2]        <= s3_base[4];
       s5_odd[3]        <= 1'b0;
       for (int p = 0; p < 4; p++)
         s5_length[p] <= piece_length[p];
-      s5_take_command  <= s4_take_command;
-      s5_take_tmf      <= s4_take_tmf;
-      s5_short_command <= s4_short_command;
-      s5_short_tmf     <= s4_short_tmf;
+      s5_read_elements <= s4_read_elements;
+      s5_size_class    <= s4_size_class;
       s5_to_end        <= s4_to_end;
     end
   end
@@ -645,7 +760,6 @@ module queue_fetch
     logic [2:0] beats;
     logic [3:0] position;
     iu_masks    = '0;
-    iu_beats    = '0;
     piece_count = '0;
     position    = '0;
     for (int p = 0; p < 4; p++) begin
@@ -657,7 +771,6 @@ module queue_fetch
             if (position + 4'(b) == 4'(k))
               iu_masks[2*k +: 2] = masks[2*b +: 2];
       position    = position + 4'(beats);
-      iu_beats    = iu_beats + beats;
       piece_count = piece_count + 4'(s5_length[p] != 3'd0);
     end
   end
@@ -696,10 +809,10 @@ module queue_fetch
       burst_count <= '0;
     end else begin
       if (push_valid)
-        burst_write <= burst_write + 1'b1;
+        burst_write <= next_burst(burst_write);
       if (burst_pop)
-        burst_read <= burst_read + 1'b1;
-      burst_count <= burst_count + 4'(push_valid) - 4'(burst_pop);
+        burst_read <= next_burst(burst_read);
+      burst_count <= burst_count + (BURST_W+1)'(push_valid) - (BURST_W+1)'(burst_pop);
     end
   end
 
@@ -710,7 +823,7 @@ module queue_fetch
     end
   end
 
-  assign rd_req_valid   = burst_count != 4'd0;
+  assign rd_req_valid   = burst_count != '0;
   assign rd_req_address = {burst_address[burst_read], 5'd0};
   assign rd_req_len     = {6'd0, burst_len[burst_read]};
 
@@ -741,11 +854,8 @@ module queue_fetch
     if (s5_valid) begin
       entry_queue[s5_entry]         <= s5_queue;
       entry_masks[s5_entry]         <= iu_masks;
-      entry_beats[s5_entry]         <= iu_beats;
-      entry_take_command[s5_entry]  <= s5_take_command;
-      entry_take_tmf[s5_entry]      <= s5_take_tmf;
-      entry_short_command[s5_entry] <= s5_short_command;
-      entry_short_tmf[s5_entry]     <= s5_short_tmf;
+      entry_read_elements[s5_entry] <= s5_read_elements;
+      entry_size_class[s5_entry]    <= s5_size_class;
       entry_to_end[s5_entry]        <= s5_to_end;
     end
   end
@@ -758,13 +868,13 @@ module queue_fetch
   // that its first beat may follow at once
   assign beat      = rd_data_valid & current_valid;
   assign mask      = current_masks[1:0];
-  assign last_beat = current_beats == 3'd1;
+  assign last_beat = current_masks[3:2] == 2'b00;
   assign both      = mask == 2'b11;
   assign beat_low  = rd_data[127:0];
   assign beat_high = rd_data[255:128];
 
   assign first_chunk  = mask[0] ? beat_low : beat_high;
-  assign type_byte    = first_chunk[7:0];
+  assign type_byte    = mask[0] ? rd_data[7:0] : rd_data[135:128];
   assign type_command = current_first ? (type_byte == IU_COMMAND) : current_command;
   assign type_tmf     = current_first ? (type_byte == IU_TMF) : current_tmf;
   assign iu_failed    = (current_error & ~current_first) | rd_data_error
@@ -774,9 +884,14 @@ module queue_fetch
   assign flush     = last_beat & ~row_written & ~pending_valid & ~both;
   assign row_write = pending_valid | both | flush;
 
-  assign data_pointer_next = data_pointer + 1'b1;
-  assign load_pointer      = (beat & last_beat) ? data_pointer_next : data_pointer;
+  assign data_pointer_next = next_entry(data_pointer);
+  assign load_next         = beat & last_beat;
   assign load_current      = (beat & last_beat) | ~current_valid;
+
+  assign need_command_current  = command_elements(current_size_class);
+  assign need_tmf_current      = tmf_elements(current_size_class[1]);
+  assign current_short_command = current_read_elements < need_command_current;
+  assign current_short_tmf     = current_read_elements < need_tmf_current;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -792,7 +907,7 @@ module queue_fetch
       if (beat & last_beat)
         data_pointer <= data_pointer_next;
       if (load_current)
-        current_valid <= entry_described[load_pointer];
+        current_valid <= load_next ? entry_described[data_pointer_next] : entry_described[data_pointer];
 
       if (beat) begin
         pending_valid <= ~last_beat & (pending_valid ^ ~both);
@@ -804,17 +919,13 @@ module queue_fetch
 
   always_ff @(posedge clk) begin
     if (load_current) begin
-      current_queue         <= entry_queue[load_pointer];
-      current_masks         <= entry_masks[load_pointer];
-      current_beats         <= entry_beats[load_pointer];
-      current_take_command  <= entry_take_command[load_pointer];
-      current_take_tmf      <= entry_take_tmf[load_pointer];
-      current_short_command <= entry_short_command[load_pointer];
-      current_short_tmf     <= entry_short_tmf[load_pointer];
-      current_to_end        <= entry_to_end[load_pointer];
+      current_queue         <= load_next ? entry_queue[data_pointer_next] : entry_queue[data_pointer];
+      current_masks         <= load_next ? entry_masks[data_pointer_next] : entry_masks[data_pointer];
+      current_read_elements <= load_next ? entry_read_elements[data_pointer_next] : entry_read_elements[data_pointer];
+      current_size_class    <= load_next ? entry_size_class[data_pointer_next] : entry_size_class[data_pointer];
+      current_to_end        <= load_next ? entry_to_end[data_pointer_next] : entry_to_end[data_pointer];
     end else if (beat) begin
       current_masks <= {2'b00, current_masks[7:2]};
-      current_beats <= current_beats - 3'd1;
     end
 
     if (beat) begin
@@ -828,7 +939,7 @@ module queue_fetch
     else if (beat)
       pending_data <= beat_high;
 
-    stage_wr_row  <= {2'b00, data_pointer, row_written};
+    stage_wr_row  <= {3'b000, data_pointer, row_written};
     stage_wr_data <= {pending_valid ? (mask[0] ? beat_low : beat_high) : beat_high,
                       pending_valid ? pending_data : first_chunk};
   end
@@ -853,23 +964,20 @@ module queue_fetch
   always_ff @(posedge clk) begin
     if (beat & last_beat) begin
       c1_queue  <= current_queue;
-      c1_take   <= type_command ? current_take_command : (type_tmf ? current_take_tmf : 3'd1);
+      for (int q = 0; q < QUEUES; q++)
+        c1_onehot[q] <= current_queue == QUEUE_W'(q);
+      c1_take   <= type_command ? (current_short_command ? current_read_elements : need_command_current)
+                 : (type_tmf ? (current_short_tmf ? current_read_elements : need_tmf_current) : 3'd1);
       c1_to_end <= current_to_end;
       c1_tmf    <= type_tmf & ~iu_failed;
     end
   end
 
-  always_comb begin
-    c1_ci = '0;
-    for (int q = 0; q < QUEUES; q++)
-      if (c1_queue == QUEUE_W'(q))
-        c1_ci = ci[q];
-  end
-
   always_ff @(posedge clk) begin
     c2_queue <= c1_queue;
+    c2_onehot <= c1_onehot;
     c2_tmf   <= c1_tmf;
-    c2_ci    <= (c1_take >= c1_to_end) ? INDEX_W'(c1_take - c1_to_end) : c1_ci + INDEX_W'(c1_take);
+    c2_ci    <= (c1_take >= c1_to_end) ? INDEX_W'(c1_take - c1_to_end) : selected_ci + INDEX_W'(c1_take);
   end
 
   // --------------------------------------------------------------------------
@@ -884,7 +992,7 @@ module queue_fetch
       present_pointer <= '0;
     end else if (present_release) begin
       iu_valid        <= 1'b0;
-      present_pointer <= present_pointer + 1'b1;
+      present_pointer <= next_entry(present_pointer);
     end else if (~iu_valid & entry_complete[present_pointer]) begin
       iu_valid <= 1'b1;
     end
@@ -892,7 +1000,7 @@ module queue_fetch
 
   always_ff @(posedge clk) begin
     if (~iu_valid) begin
-      iu_row   <= {2'b00, present_pointer, 1'b0};
+      iu_row   <= {3'b000, present_pointer, 1'b0};
       iu_queue <= entry_queue[present_pointer];
       iu_error <= entry_error[present_pointer];
     end
@@ -940,12 +1048,11 @@ module queue_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_state == CFG_DATA) begin
-      ctx_rsp_data <= ctx_row[64*cfg_word +: 64];
-      if (cfg_word == 2'd2)
-        ctx_rsp_data[CTX_ENABLE - 128] <= enabled[cfg_queue];
-    end
+  // The fields are still held in the cycle of the response
+  always_comb begin
+    ctx_rsp_data = ctx_row[64*cfg_word +: 64];
+    if (cfg_word == 2'd2)
+      ctx_rsp_data[CTX_ENABLE - 128] = enabled[cfg_queue];
   end
 
   always_comb begin
@@ -953,14 +1060,28 @@ module queue_fetch
       cfg_merged[64*w +: 64] = (cfg_word == 2'(w)) ? cfg_data : ctx_row[64*w +: 64];
   end
 
+  assign cfg_block_queue = (cfg_state == CFG_IDLE) ? ctx_req_word[7:2] : cfg_queue;
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++)
-      cfg_block[q] = (cfg_state != CFG_IDLE) & (cfg_queue == QUEUE_W'(q));
+      cfg_block_next[q] = ((cfg_state != CFG_IDLE) | ctx_req_valid) & (cfg_block_queue == QUEUE_W'(q));
   end
 
   // --------------------------------------------------------------------------
   // CI write-back, coalesced per queue
   // --------------------------------------------------------------------------
+
+  // Round-robin over the dirty queues in two steps: the group of eight, then
+  // the queue within it
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_high[g] = |(dirty[8*g +: 8] & wb_above[8*g +: 8]);
+      group_any[g]  = |dirty[8*g +: 8];
+    end
+    group_choice = (|group_high) ? (group_high & (~group_high + 1'b1)) : (group_any & (~group_any + 1'b1));
+    member_request = dirty[8*wb_group +: 8] & (wb_group_high ? wb_above[8*wb_group +: 8] : 8'hFF);
+    member_choice  = member_request & (~member_request + 1'b1);
+  end
 
   // The queue's CI is sampled and its dirty flag cleared when its context is
   // read, so a later commit raises the flag again
@@ -974,13 +1095,22 @@ module queue_fetch
       case (wb_state)
         WB_IDLE: begin
           if (|dirty) begin
-            wb_onehot <= round_robin(dirty, wb_above);
-            wb_queue  <= encode(round_robin(dirty, wb_above));
-            wb_above  <= ~((round_robin(dirty, wb_above) << 1) - 1'b1);
-            wb_state  <= WB_READ;
+            wb_group      <= 3'(encode(QUEUES'(group_choice)));
+            wb_group_high <= |group_high;
+            wb_state      <= WB_PICK;
           end
         end
-        WB_READ: if (wb_sram_read) wb_state <= WB_HOLD;
+        WB_PICK: begin
+          wb_queue <= {wb_group, 3'(encode(QUEUES'(member_choice)))};
+          for (int q = 0; q < QUEUES; q++)
+            wb_onehot[q] <= (q / 8 == int'(wb_group)) & member_choice[q % 8];
+          wb_state <= (|member_request) ? WB_READ : WB_IDLE;
+        end
+        WB_READ: begin
+          wb_above <= ~((wb_onehot << 1) - 1'b1);
+          if (wb_sram_read)
+            wb_state <= WB_HOLD;
+        end
         WB_HOLD: wb_state <= WB_FORM;
         WB_FORM: begin
           wr_valid <= 1'b1;
@@ -1004,8 +1134,8 @@ module queue_fetch
     if (wb_sram_read)
       wb_ci <= selected_ci;
     if (wb_state == WB_FORM) begin
-      wr_address <= {ctx_row[CTX_WRITE_BACK + 5 +: 59], 5'd0};
-      wb_lane    <= ctx_row[CTX_WRITE_BACK + 2 +: 3];
+      wr_address <= {ctx_write_back[63:5], 5'd0};
+      wb_lane    <= ctx_write_back[4:2];
     end
   end
 
