@@ -1,0 +1,83 @@
+# ============================================================================
+# checks.mk : layout targets and clock tree figures
+# ============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_BUILD    ?= build/flow
+FLOW_RESULTS  ?= $(FLOW_BUILD)/orfs/results/asap7/pqi_engine/base
+CHECKS_BUILD  ?= build/checks
+
+TARGETS_BUILD  = $(CHECKS_BUILD)/targets
+CLOCK_BUILD    = $(CHECKS_BUILD)/clock
+
+.PHONY: measure targets targets-negative clock-tree clock-tree-negative
+
+measure: targets clock-tree
+
+# $(call open_script,script,log): a script in the open timer and database
+open_script = openroad -no_init -threads 4 -exit $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+# Utilisation is judged at the first placement, the rest on the last layout
+TARGETS_PLACE_DEF ?= $(FLOW_BUILD)/place.def
+TARGETS_FINAL_DEF ?= $(wildcard $(FLOW_BUILD)/final.def)
+
+# $(call measure,def,stage,log,limits)
+measure = $(4) FLOW_HOME=$(FLOW_HOME) TARGET_LAYOUT=$(1) TARGET_STAGE=$(2) \
+	  $(call open_script,scripts/measure_targets.tcl,$(3))
+
+targets: $(TARGETS_PLACE_DEF) $(TARGETS_FINAL_DEF)
+	mkdir -p $(TARGETS_BUILD)
+	status=0; \
+	$(call measure,$(TARGETS_PLACE_DEF),place,$(TARGETS_BUILD)/place.log) || status=1; \
+	sed -n '/^layout:/,$$p' $(TARGETS_BUILD)/place.log; \
+	if [ -n "$(TARGETS_FINAL_DEF)" ]; then \
+	  $(call measure,$(TARGETS_FINAL_DEF),final,$(TARGETS_BUILD)/final.log) || status=1; \
+	  sed -n '/^layout:/,$$p' $(TARGETS_BUILD)/final.log; \
+	fi; \
+	exit $$status
+
+# Limits that no layout meets: every figure must fail
+targets-negative: $(TARGETS_PLACE_DEF)
+	mkdir -p $(TARGETS_BUILD)
+	if $(call measure,$(TARGETS_PLACE_DEF),place,$(TARGETS_BUILD)/negative.log,TARGET_SLVT_MAX=0 TARGET_UTILISATION_MIN=100 TARGET_SPARE_MIN=100 TARGET_SPARE_DISTANCE=0); then \
+	  echo "targets-negative: impossible limits passed"; exit 1; \
+	fi
+	sed -n '/^layout:/,$$p' $(TARGETS_BUILD)/negative.log
+	test "$$(grep -c 'FAIL$$' $(TARGETS_BUILD)/negative.log)" = 4
+	@echo "targets-negative: every figure failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CLOCK_DEF ?= $(CHECKS_BUILD)/layout/4_cts.def
+
+$(CHECKS_BUILD)/layout/%.def: $(FLOW_RESULTS)/%.odb
+	mkdir -p $(dir $@)
+	DEF_INPUT=$< DEF_OUTPUT=$@ $(call layout_script,flow/write_def.tcl,$(@:.def=.log))
+
+# $(call clock_figures,corner,log,limits)
+clock_figures = $(3) FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$(1) \
+	  $(call open_script,scripts/clock_tree.tcl,$(2))
+
+clock-tree: $(CLOCK_DEF)
+	mkdir -p $(CLOCK_BUILD)
+	status=0; \
+	for corner in slow fast; do \
+	  $(call clock_figures,$$corner,$(CLOCK_BUILD)/$$corner.log) || status=1; \
+	  sed -n '/^layout:/,$$p' $(CLOCK_BUILD)/$$corner.log; \
+	done; \
+	exit $$status
+
+# A spread limit of 0 ps must fail
+clock-tree-negative: $(CLOCK_DEF)
+	mkdir -p $(CLOCK_BUILD)
+	if $(call clock_figures,slow,$(CLOCK_BUILD)/negative.log,CLOCK_SPREAD_MAX=0); then \
+	  echo "clock-tree-negative: a spread of 0 ps passed"; exit 1; \
+	fi
+	sed -n '/^layout:/,$$p' $(CLOCK_BUILD)/negative.log
+	@echo "clock-tree-negative: failed as it must"
