@@ -1,0 +1,58 @@
+# ============================================================================
+# Makefile : builds, checks and signs off pqi_engine
+# ============================================================================
+
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := all
+
+CONFIG  = signoff/pqi_engine.toml
+SIGNOFF = signoff run $(CONFIG)
+
+include tools/flow.mk
+include flow/flow.mk
+include tools/sim.mk
+include tools/equiv.mk
+include model/model.mk
+include scripts/checks.mk
+
+.PHONY: all lint bench mutants ci signoff handoff clean
+
+all: final
+
+# ----------------------------------------------------------------------------
+# RTL and testbench
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -f rtl/files.f --top-module pqi_engine
+
+# The testbench as the sign-off command runs it
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+signoff: final scan-shift xcheck equiv measure
+	$(SIGNOFF) --out build/signoff/pqi_engine
+
+HANDOFF = build/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	bash scripts/handoff.sh $(FLOW_RESULTS) $(HANDOFF)
+
+clean:
+	rm -rf build/*

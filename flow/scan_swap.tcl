@@ -1,0 +1,44 @@
+# ============================================================================
+# scan_swap.tcl : plain flops to mux-D scan flops
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The kit's scan flops have the inverting output of the plain ones, so a
+# swap keeps the function. It runs before the core is sized, so that the
+# utilisation counts the scan flops. The scan input stays open until the chains are
+# stitched after the first placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive flavour]} continue
+
+  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavour"]
+  set nets {}
+  foreach term {CLK D QN} {
+    dict set nets $term [[$inst findITerm $term] getNet]
+  }
+
+  # Rebuilt under the same name, since the masters' pins differ
+  set inst_name [$inst getName]
+  set location  [$inst getLocation]
+  set status    [$inst getPlacementStatus]
+  set group     [$inst getGroup]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  if {$status ne "NONE"} {
+    $scan_inst setLocation {*}$location
+    $scan_inst setPlacementStatus $status
+  }
+  if {$group ne "NULL"} { $group addInst $scan_inst }
+  dict for {term net} $nets {
+    if {$net ne "NULL"} { [$scan_inst findITerm $term] connect $net }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+puts "scan: $swapped flops swapped to scan flops"

@@ -1,0 +1,141 @@
+# ============================================================================
+# spares.tcl : spare cell clusters for metal-only changes
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+# One set of each: gates, AO/OA cells and scan flops
+set recipe {
+  NAND2x1_ASAP7_75t_R  2
+  NOR2x1_ASAP7_75t_R   2
+  INVx1_ASAP7_75t_R    2
+  BUFx2_ASAP7_75t_R    1
+  XOR2x1_ASAP7_75t_R   1
+  AO22x1_ASAP7_75t_R   1
+  OA21x2_ASAP7_75t_R   1
+  AOI22x1_ASAP7_75t_R  1
+  OAI22x1_ASAP7_75t_R  1
+  SDFHx1_ASAP7_75t_R   2
+}
+
+set cell_area 0.0
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match SDFH* [$master getName]]} { lappend flops $inst }
+}
+
+# ----------------------------------------------------------------------------
+# Cluster places
+# ----------------------------------------------------------------------------
+
+# A grid of 30 um leaves every point within 21 um of a grid point. Each
+# point that has flops near it gets a cluster at the middle of those flops,
+# which keeps clusters out of the SRAMs.
+set pitch [expr {30 * $dbu}]
+set columns [expr {int(ceil([$core dx] / double($pitch)))}]
+set rows    [expr {int(ceil([$core dy] / double($pitch)))}]
+array set sum_x {}
+array set sum_y {}
+array set count {}
+foreach inst $flops {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cell "[expr {min($columns - 1, ($x - [$core xMin]) / $pitch)}],[expr {min($rows - 1, ($y - [$core yMin]) / $pitch)}]"
+  if {![info exists count($cell)]} { set count($cell) 0; set sum_x($cell) 0; set sum_y($cell) 0 }
+  incr count($cell)
+  set sum_x($cell) [expr {$sum_x($cell) + $x}]
+  set sum_y($cell) [expr {$sum_y($cell) + $y}]
+}
+
+set places {}
+foreach cell [lsort [array names count]] {
+  lappend places [list [expr {$sum_x($cell) / $count($cell)}] [expr {$sum_y($cell) / $count($cell)}]]
+}
+
+# Extra clusters beside the poster's space check and status logic, where
+# the changes of a later revision are most likely.
+set poster_x 0
+set poster_y 0
+set poster_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {u_resp_poster.*(space|free|room|status|reserve)} [$inst getName]]} continue
+  set box [$inst getBBox]
+  incr poster_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr poster_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr poster_count
+}
+if {$poster_count} {
+  set x [expr {$poster_x / $poster_count}]
+  set y [expr {$poster_y / $poster_count}]
+  lappend places [list [expr {$x - 3 * $dbu}] $y] [list [expr {$x + 3 * $dbu}] $y]
+  puts "spares: two clusters beside $poster_count cells of the poster's space check"
+} else {
+  puts "spares: no space check cells of the poster found"
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+# Each cluster takes the recipe's cells in turn until it holds its share of
+# 3% of the cell area.
+set cluster_area [expr {0.03 * $cell_area / [llength $places]}]
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set clock_net  [[$block findBTerm clk] getNet]
+set spare_area 0.0
+set spare_cells 0
+
+set cluster 0
+foreach place $places {
+  lassign $place x y
+  set tie [odb::dbInst_create $block $tie_master "spare_${cluster}_tie"]
+  set tie_net [odb::dbNet_create $block "spare_${cluster}_low"]
+  [$tie findITerm L] connect $tie_net
+  $tie setLocation [expr {round($x)}] [expr {round($y)}]
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+
+  set index 0
+  set area 0.0
+  while {$area < $cluster_area} {
+    foreach {name number} $recipe {
+      set master [$db findMaster $name]
+      for {set n 0} {$n < $number && $area < $cluster_area} {incr n} {
+        set inst [odb::dbInst_create $block $master "spare_${cluster}_$index"]
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+          if {[$mterm getName] eq "CLK"} {
+            [$inst findITerm CLK] connect $clock_net
+          } else {
+            [$inst findITerm [$mterm getName]] connect $tie_net
+          }
+        }
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+
+        # Flops stay free for the tree builder, which stops at a fixed one
+        if {![string match SDFH* $name]} { $inst setDoNotTouch 1 }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr index
+      }
+    }
+  }
+  set spare_area [expr {$spare_area + $area}]
+  incr spare_cells $index
+  incr cluster
+}
+
+global_connect
+puts [format "spares: %d clusters, %d cells, %.1f um2 or %.2f%% of %.1f um2 of cells" \
+  $cluster $spare_cells $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]

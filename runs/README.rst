@@ -1,0 +1,43 @@
+..  ==========================================================================
+..  README.rst : layout runs of pqi_engine
+..  ==========================================================================
+
+Runs
+====
+
+Each run below decided something about the flow or the design, and has a
+record of its own in this folder. Slacks are in ps at the slow corner for
+setup and over both corners for hold, as the flow's own timer reports them
+with its estimated or extracted parasitics; sign-off extracts afresh. Area is
+the standard-cell area without taps and fill. Every figure rests on the
+typical-only SRAM views and is an estimate.
+
+1 Table
+-------
+
+The table lists each run with the last stage it reached.
+
+=================  ============  =======  ========  =======  ==============  =====  ========
+Run                Stage         WNS      TNS       Hold     Overflow        DRC    Area um2
+=================  ============  =======  ========  =======  ==============  =====  ========
+layout_001         route         n/a      n/a       n/a      none            3      n/a
+layout_002 place   placement     -179.3   -14636    -6.3     n/a             n/a    24499
+layout_002 cts     clock tree    2.6      0         14.4     n/a             n/a    25569
+layout_002 final   final         0.3      0         3.1      none            0      26096
+layout_003 place   placement     -115.9   -1646     -6.3     n/a             n/a    24603
+layout_003 cts     clock tree    2.5      0         15.0     n/a             n/a    25568
+layout_003 final   final         18.4     0         11.5     none            0      25964
+=================  ============  =======  ========  =======  ==============  =====  ========
+
+2 Records
+---------
+
+``layout_001.rst``
+    First routed layout of the RTL before its release to layout: three
+    router violations at the clock pins and at the stacked SRAMs.
+
+``layout_002.rst``
+    The released RTL at 12 banks, from synthesis to GDS.
+
+``layout_003.rst``
+    The same flow on the RTL after changes to the response poster.

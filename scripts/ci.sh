@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : integration steps with a pass and fail count
+# ============================================================================
+
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 4 "build/ci/$name.log"
+}
+
+mkdir -p build/ci
+
+# Tools
+step tools bash -c 'for tool in signoff verilator openroad klayout; do command -v $tool || exit 1; done'
+
+# Testbench, lock and design
+step bench make bench
+
+# Flow at full size
+step synth make synth
+step place make place
+step floorplan-check make check-floorplan
+step floorplan-check-negative make check-floorplan-negative
+step early make early
+
+# Netlist against the RTL
+step equiv make equiv
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
