@@ -1,0 +1,37 @@
+# ============================================================================
+# synth.tcl : gatesyn synthesis of pqi_engine
+# ============================================================================
+
+# Words: netlist, file list, constraints, dont-use patterns, then the
+# Liberty files with the macros' last
+lassign $argv netlist file_list constraints dont_use
+set libraries [lrange $argv 4 end]
+
+set_thread_count 8
+
+foreach library $libraries {
+  read_liberty $library
+}
+set_dont_use $dont_use
+
+# Registers stay one for one with the RTL until it is frozen, so that the
+# sign-off check against the RTL can pair them by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set sources {}
+foreach line [split [read [open $file_list]] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
+  lappend sources $line
+}
+read_rtl -top pqi_engine -parameter BANKS=12 {*}$sources
+link_design pqi_engine
+
+read_sdc -read_dir /opt/signoff $constraints
+
+synthesize
+report_results
+report_cell_usage
+write_netlist $netlist
