@@ -533,3 +533,44 @@ reset. A PCIe reset alone empties both crossing FIFOs and holds
 the next doorbell of the queue, and interrupts not yet accepted by the
 crossing wait in the poster. The rest of the engine keeps running. No output
 valid is asserted during a reset of its domain.
+
+9. Operating rules and limits
+=============================
+
+The rules below bind the host and the FTL, and the limits below hold for the
+engine.
+
+============================================ ==================================
+Rule or limit                                Value
+============================================ ==================================
+Read latency for one command IU every 8      Up to 100 cycles with 16 or more
+cycles                                       busy IQs; one read is in flight
+                                             per IQ, so one IQ alone gets one
+                                             IU per read round trip
+TMF parse delay (TMF_PARSE_DELAY)            6 cycles, with the parser idle,
+                                             the TMF table not full and no
+                                             other IU written to staging in
+                                             the TMF's read cycle
+Earliest completion of a command             8 cycles after the handshake of
+                                             its command descriptor
+Completion intake                            At most one task completion every
+                                             2 cycles, one every 4 with sense
+                                             data
+Context writes to word 2 of a queue          Only when the queue is idle: no
+                                             IU in the IQ, no response owed
+IU shorter than its type needs               Consumed as read, dropped and
+                                             counted as a read error
+TMF with a read error                        Dropped, its queue is not held
+Uncorrectable body word                      Its OQ keeps n elements of room
+                                             reserved until word 2 is written
+Disabled OQ                                  Has no room; its IQ is not
+                                             fetched and waiting responses
+                                             stay staged
+Interrupt                                    Raised when the PI write-back is
+                                             issued, which the write order of
+                                             section 2.2 keeps behind the data
+Responses waiting in staging                 At most 64; in revision B more
+                                             than 32 OQs held at the reserve
+                                             at once can stop the completion
+                                             link
+============================================ ==================================

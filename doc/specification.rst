@@ -16,8 +16,20 @@ What is seen at the ports and registers is specified in the PQI Engine
 Interface Specification. This document gives the structure, pipeline,
 memories, clocks, floorplan and budgets behind it.
 
-The size parameter is ``BANKS``, from 6 to 14. A task tag is
-``{bank[3:0], slot[7:0]}``.
+The size parameter is ``BANKS``, from 6 to 14, and is set to 6. A task tag
+is ``{bank[3:0], slot[7:0]}``, and the engine holds 1,536 outstanding tasks.
+
+1.1 Size
+--------
+
+Trial synthesis at 12 banks gave 149,212 cells (32,033 registers) against the
+planned 89,000, and 182,251 placed instances after the layout flow. One bank
+is about 4,700 cells as planned, but the queue fetch (22,000) and the
+response poster (35,500) came out two to three times their estimates,
+mostly in per-queue registers and their 64-way selects. Every bank adds
+about 6,000 placed instances. BANKS = 6, the lowest value of its range, gives
+the placed count nearest 85,000, and keeps the block well inside what one
+sign-off run of ASAP7 fits.
 
 2. Units
 ========
@@ -133,8 +145,8 @@ Each row below is one clock edge, with no TMF active and no command in flight.
 Edge       TMF parse to scan end (limit 262)
 ========== ====================================================================
 0          TMF leaves the parser
-1          Table write; criteria registered at the banks; scan_eligible loaded
-2          Slot 0 sampled in every bank
+1          Table write; criteria registered at the banks
+2          ``scan_eligible`` loaded; slot 0 sampled in every bank
 3          Slot 0 read data registered
 4          Slot 0 decoded and compared
 5          Slot 0 marked; one slot a cycle follows

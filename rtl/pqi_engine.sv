@@ -5,7 +5,7 @@
 module pqi_engine
   import pqi_pkg::*;
 #(
-  parameter int BANKS = 12
+  parameter int BANKS = 6
 ) (
   // Clocks and resets
   input  logic         clk,
