@@ -26,7 +26,7 @@ foreach line [split [read [open $file_list]] "\n"] {
   if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
   lappend sources $line
 }
-read_rtl -top pqi_engine -parameter BANKS=12 {*}$sources
+read_rtl -top pqi_engine {*}$sources
 link_design pqi_engine
 
 read_sdc -read_dir /opt/signoff $constraints
