@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/ci_gates.mk
 
 .PHONY: all lint bench mutants ci signoff handoff clean
 

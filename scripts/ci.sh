@@ -39,6 +39,9 @@ step place make place
 step floorplan-check make check-floorplan
 step floorplan-check-negative make check-floorplan-negative
 step early make early
+step route make final
+step flow-gate make flow-gate
+step flow-gate-negative make flow-gate-negative
 
 # Netlist against the RTL
 step equiv make equiv

@@ -1,0 +1,89 @@
+================================
+PQI Engine Integration Notes
+================================
+
+1. Block
+========
+
+``pqi_engine`` is delivered as one hard block with its GDS, LEF, Liberty views
+at the slow and fast corners, netlist, SPEF and SDC. It is signed off flat in
+ASAP7 with signals on M1 to M7 and power on M8 and M9. The outline is a 2:1
+rectangle, long west to east, fixed at RTL freeze.
+
+2. Pins
+=======
+
+Pins are placed by interface, following the data flow. The edges are given
+below.
+
+====================== ==========================================================
+Edge                   Pins
+====================== ==========================================================
+North                  AXI4 master (``axi_*``), sideband (``sb_*``), ``pcie_clk``,
+                       ``pcie_rst_n``
+South                  Descriptor link (``ftl_desc_*``), completion link
+                       (``ftl_cpl_*``), ``clk`` at the centre, ``rst_n``, scan
+                       ports in the corners
+West, middle third     Pass-through in (``pt_in_*``)
+East, middle third     Pass-through out (``pt_out_*``)
+====================== ==========================================================
+
+The pass-through enters at the west edge and leaves at the east edge, so the
+buffer manager's two neighbours sit on those sides. Its two register stages
+are placed at about one third and two thirds of the width and are part of
+the scan chains.
+
+3. Clocks and timing budgets
+============================
+
+Both clocks are driven from their own ports. In functional mode ``clk`` runs
+at 1.2 GHz and ``pcie_clk`` at 1.0 GHz, asynchronous to each other. In scan
+shift mode the tester drives both at 100 MHz with ``scan_en`` high.
+
+Port budgets count from the mean clock arrival at the block's port
+registers, which are balanced to within 30 ps of that mean. The budgets that
+the block leaves to the outside are listed below.
+
+====================== ============ ==========================================
+Interface              Clock        Outside the block, input and output
+====================== ============ ==========================================
+AXI4 (``axi_*``)       clk          330 ps
+Sideband (``sb_*``)    pcie_clk     400 ps
+FTL links (``ftl_*``)  clk          450 ps
+Pass-through in        clk          375 ps
+Pass-through out       clk          375 ps
+Scan                   both         4 ns of the 10 ns shift period
+====================== ============ ==========================================
+
+Every timed input and output is registered at the pin, so each port path
+inside the block is one wire and one flop. The resets are asynchronous inputs
+and are synchronised inside the block.
+
+4. Power
+========
+
+The block's grid has M1 and M2 followpin rails, straps on M5 to M7, and an
+M8 and M9 mesh. The chip must feed VDD and VSS through its bump array, with
+one VDD and one VSS bump on a pitch of at most 50 um over the block, landing
+on the M9 straps. Sign-off feeds each rail at exactly those points.
+
+The static drop within the block is held to 3% of the supply per rail, with
+the SRAM powers of 2 mW for each 256x128 and 64x256 macro and 1 mW for each
+smaller macro. The chip's own drop from the bumps down to M9 adds to the
+block's, so the chip's IR budget must keep that share apart from the 3%.
+
+5. Reset and bring-up
+=====================
+
+Each reset must be held low for at least 16 cycles of ``clk`` and 16 cycles
+of ``pcie_clk``, with both clocks running. The behaviour of each reset alone
+is given in the interface specification, section 8.
+
+6. Revisions
+============
+
+Revision A is the base. Revision B changes two things by metal only: a
+completion with the data-committed flag keeps its own status, and normal
+responses keep two outbound elements in reserve. Under revision B every OQ
+must hold at least n + 3 elements, where n is the number of elements of one
+response.
