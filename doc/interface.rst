@@ -325,6 +325,8 @@ Bits         Width Queues    Field
                              responses (0 and 1 both mean every response)
 [175:160]    16    OQ        Coalescing time-out in cycles of clk (0: none)
 [176]        1     OQ        Interrupt enable
+[251:192]    60    OQ        Element address at PI in 16-byte units, kept by
+                             the engine; writes are ignored
 ============ ===== ========= ===================================================
 
 The write-back is a 4-byte write of the index, zero-extended to 32 bits.
@@ -450,7 +452,9 @@ n(q) is 2 or more) can then wait for the reserve.
 Each OQ with interrupts enabled counts the responses written since its last
 interrupt. An interrupt with the OQ number as vector is raised when that
 count reaches the coalescing count, or when the count is non-zero and the
-time-out has passed since the first of them. The count and time restart when
+time-out has passed since the first of them. Time-outs are checked one queue
+a cycle, so a time-out interrupt is raised up to 66 cycles after the time-out
+ends. The count and time restart when
 the interrupt is accepted by the crossing.
 
 5.6 Configuration
@@ -569,8 +573,8 @@ Disabled OQ                                  Has no room; its IQ is not
 Interrupt                                    Raised when the PI write-back is
                                              issued, which the write order of
                                              section 2.2 keeps behind the data
-Responses waiting in staging                 At most 64; in revision B more
-                                             than 32 OQs held at the reserve
-                                             at once can stop the completion
-                                             link
+Responses waiting in staging                 At most 32; in revision B more
+                                             than 32 responses held at the
+                                             reserve at once stop the
+                                             completion link
 ============================================ ==================================

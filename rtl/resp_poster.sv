@@ -78,11 +78,14 @@ module resp_poster
   output logic                   stray_completion
 );
 
-  localparam int SLOTS_STAGED = 64;
+  localparam int SLOTS_STAGED = 32;
+  localparam int SLOT_BITS    = $clog2(SLOTS_STAGED);
 
   localparam logic [1:0] KIND_STAGE = 2'd0;
   localparam logic [1:0] KIND_TMF   = 2'd1;
   localparam logic [1:0] KIND_INDEX = 2'd2;
+
+  localparam int CTX_NEXT_ADDRESS = 192;
 
   function automatic logic [2:0] elements(input logic [3:0] size);
     if (size <= 4'd1)
@@ -114,7 +117,7 @@ module resp_poster
   logic         next_header_write;
   logic         slots_low;
   logic         next_config;
-  logic [5:0]   task_slot;
+  logic [SLOT_BITS-1:0] task_slot;
 
   assign pin_sense    = pin_valid & (sense_left != 2'd0);
   assign pin_task     = pin_valid & (sense_left == 2'd0) & (pin_data[3:0] == CPL_TASK);
@@ -172,12 +175,12 @@ module resp_poster
   // Task pipeline, edges 1 to 3
   // --------------------------------------------------------------------------
 
-  logic [2:0]  task_valid;
-  logic [5:0]  task_slot_stage     [3];
-  logic [7:0]  task_status_stage   [3];
-  logic [2:0]  task_sense_stage;
-  logic [31:0] task_residual_stage [3];
-  logic [5:0]  sense_slot;
+  logic [2:0]           task_valid;
+  logic [SLOT_BITS-1:0] task_slot_stage     [3];
+  logic [7:0]           task_status_stage   [3];
+  logic [2:0]           task_sense_stage;
+  logic [31:0]          task_residual_stage [3];
+  logic [SLOT_BITS-1:0] sense_slot;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -266,12 +269,19 @@ module resp_poster
   assign sense_write = pin_sense & ~header_write;
   assign stage_write = header_write | sense_write;
 
+  // Write port use of the next cycle, for the registered read
+  logic pin_valid_next;
+  logic stage_write_next;
+
+  assign pin_valid_next   = accept | (pin_valid & ~pin_consumed);
+  assign stage_write_next = next_header_write | (pin_valid_next & (sense_left_next != 2'd0));
+
   always_comb begin
     if (header_write) begin
-      stage_row   = {task_slot_stage[2], 2'd0};
+      stage_row   = 8'({task_slot_stage[2], 2'd0});
       stage_wdata = header_row;
     end else if (sense_write) begin
-      stage_row   = {sense_slot, (sense_left == 2'd2) ? 2'd1 : 2'd2};
+      stage_row   = 8'({sense_slot, (sense_left == 2'd2) ? 2'd1 : 2'd2});
       stage_wdata = pin_data;
     end else begin
       stage_row   = stage_read_row;
@@ -307,16 +317,16 @@ module resp_poster
   logic [SLOTS_STAGED-1:0] slot_sense;
   logic [QUEUE_W-1:0]      slot_queue [SLOTS_STAGED];
   logic [6:0]              free_count;
-  logic [5:0]              next_free;
+  logic [SLOT_BITS-1:0]    next_free;
   logic                    release_valid;
-  logic [5:0]              release_slot;
+  logic [SLOT_BITS-1:0]    release_slot;
   logic                    fast_start;
   logic                    pending_start;
   logic                    park;
-  logic [5:0]              park_slot;
+  logic [SLOT_BITS-1:0]    park_slot;
   logic                    kick_valid;
   logic [QUEUE_W-1:0]      kick_queue;
-  logic [5:0]              pending_pick;
+  logic [SLOT_BITS-1:0]    pending_pick;
 
   assign task_slot = next_free;
   assign slots_low = free_count < 7'd3;
@@ -328,22 +338,22 @@ module resp_poster
         slot_pending[s] <= 1'b0;
         slot_waiting[s] <= 1'b0;
       end else begin
-        if (pin_task & (task_slot == 6'(s)))
+        if (pin_task & (task_slot == SLOT_BITS'(s)))
           slot_free[s] <= 1'b0;
-        else if ((task_ends & (task_slot_stage[2] == 6'(s))) |
-                 (release_valid & (release_slot == 6'(s))))
+        else if ((task_ends & (task_slot_stage[2] == SLOT_BITS'(s))) |
+                 (release_valid & (release_slot == SLOT_BITS'(s))))
           slot_free[s] <= 1'b1;
 
-        if (respond & ~fast_start & (task_slot_stage[2] == 6'(s)))
+        if (respond & ~fast_start & (task_slot_stage[2] == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b1;
-        else if (park & kicked & (park_slot == 6'(s)))
+        else if (park & kicked & (park_slot == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b1;
         else if (kick_valid & slot_waiting[s] & (slot_queue[s] == kick_queue))
           slot_pending[s] <= 1'b1;
-        else if (pending_start & (pending_pick == 6'(s)))
+        else if (pending_start & (pending_pick == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b0;
 
-        if (park & ~kicked & (park_slot == 6'(s)))
+        if (park & ~kicked & (park_slot == SLOT_BITS'(s)))
           slot_waiting[s] <= 1'b1;
         else if (kick_valid & (slot_queue[s] == kick_queue))
           slot_waiting[s] <= 1'b0;
@@ -380,17 +390,17 @@ module resp_poster
     end else begin
       for (int s = SLOTS_STAGED - 1; s >= 0; s--)
         if (free_after_take[s])
-          next_free <= 6'(s);
+          next_free <= SLOT_BITS'(s);
     end
   end
 
   // Pending choice, one cycle ahead and round-robin
   logic [SLOTS_STAGED-1:0] pending_left;
-  logic [5:0]              pending_last;
+  logic [SLOT_BITS-1:0]    pending_last;
   logic                    pending_found;
   logic                    pending_found_upper;
-  logic [5:0]              pick_any;
-  logic [5:0]              pick_upper;
+  logic [SLOT_BITS-1:0]    pick_any;
+  logic [SLOT_BITS-1:0]    pick_upper;
   logic                    pending_ready;
   logic [QUEUE_W-1:0]      pending_queue;
 
@@ -407,10 +417,10 @@ module resp_poster
     for (int s = SLOTS_STAGED - 1; s >= 0; s--) begin
       if (pending_left[s]) begin
         pending_found = 1'b1;
-        pick_any      = 6'(s);
-        if (6'(s) > pending_last) begin
+        pick_any      = SLOT_BITS'(s);
+        if (SLOT_BITS'(s) > pending_last) begin
           pending_found_upper = 1'b1;
-          pick_upper          = 6'(s);
+          pick_upper          = SLOT_BITS'(s);
         end
       end
     end
@@ -445,6 +455,7 @@ module resp_poster
 
   logic               clear_valid;
   logic [QUEUE_W-1:0] clear_queue;
+  logic [QUEUES-1:0]  clear_select;
   logic [63:0]        clear_word;
   logic               index_valid;
   logic [QUEUE_W-1:0] index_queue;
@@ -526,7 +537,7 @@ module resp_poster
         last_index[q]          <= '0;
         element_size[q*4 +: 4] <= '0;
         queue_enable[q]        <= 1'b0;
-      end else if (clear_valid & (clear_queue == QUEUE_W'(q))) begin
+      end else if (clear_select[q]) begin
         producer[q]            <= '0;
         consumer[q]            <= '0;
         last_index[q]          <= clear_word[CTX_LAST_INDEX - 128 +: INDEX_W];
@@ -552,6 +563,7 @@ module resp_poster
     .consume_queue (consume_queue),
     .consume_count (consume_count),
     .clear_valid   (clear_valid),
+    .clear_select  (clear_select),
     .clear_queue   (clear_queue),
     .clear_last    (clear_word[CTX_LAST_INDEX - 128 +: INDEX_W]),
     .element_size  (element_size),
@@ -579,14 +591,14 @@ module resp_poster
   // Start, edge 3 to 4: the context SRAM samples the queue
   // --------------------------------------------------------------------------
 
-  logic               engine_idle;
-  logic               context_start;
-  logic               tmf_start;
-  logic               start;
-  logic [QUEUE_W-1:0] start_queue;
-  logic [5:0]         start_slot;
-  logic               tmf_blocked;
-  logic               tmf_busy;
+  logic                 engine_idle;
+  logic                 context_start;
+  logic                 tmf_start;
+  logic                 start;
+  logic [QUEUE_W-1:0]   start_queue;
+  logic [SLOT_BITS-1:0] start_slot;
+  logic                 tmf_blocked;
+  logic                 tmf_busy;
 
   assign engine_idle   = engine == IDLE;
   assign fast_start    = engine_idle & respond & ~filling;
@@ -600,14 +612,15 @@ module resp_poster
   assign start         = fast_start | tmf_start | pending_start;
   assign ctx_req_ready = context_start;
 
+  // The choice leaves out the engine state, which only enables the start
   always_comb begin
     if (header_write) begin
       start_queue = body_queue;
       start_slot  = task_slot_stage[2];
-    end else if (context_start) begin
+    end else if (ctx_req_valid) begin
       start_queue = ctx_req_word[7:2];
       start_slot  = pending_pick;
-    end else if (tmf_start) begin
+    end else if (tmf_resp_valid & ~tmf_blocked & ~tmf_busy) begin
       start_queue = tmf_resp_queue;
       start_slot  = pending_pick;
     end else begin
@@ -631,12 +644,29 @@ module resp_poster
   logic [63:0]  op_data;
   logic [QUEUE_W-1:0] op_queue;
 
-  assign context_write = (engine == CONTEXT_DONE) & op_write;
-  assign context_row   = context_write ? op_queue : start_queue;
+  logic         config_write;
+  logic [59:0]  next_address;
+  logic         wb_taken;
+  logic [QUEUE_W-1:0] post_queue;
+
+  // Word 3 holds the element address at PI, kept by the engine, so that a
+  // response needs no sum before its write request. A restart sets it to the
+  // base, and every write-back request to the address of the new PI. Host
+  // writes to word 3 are ignored.
+  assign config_write  = (engine == CONTEXT_DONE) & op_write;
+  assign context_write = config_write | wb_taken;
+  assign context_row   = config_write ? op_queue : wb_taken ? post_queue : start_queue;
 
   always_comb begin
     context_wdata = queue_context;
-    context_wdata[op_word*64 +: 64] = op_data;
+    if (wb_taken) begin
+      context_wdata[CTX_NEXT_ADDRESS +: 60] = next_address;
+    end else begin
+      if (op_word != 2'd3)
+        context_wdata[op_word*64 +: 64] = op_data;
+      if (op_word == 2'd2)
+        context_wdata[CTX_NEXT_ADDRESS +: 60] = queue_context[CTX_BASE + 4 +: 60];
+    end
   end
 
   sram_64x256 u_oq_ctx (
@@ -675,8 +705,19 @@ module resp_poster
       ctx_rsp_data <= queue_context[op_word*64 +: 64];
   end
 
-  // A write to word 2 restarts the queue
-  assign clear_valid = context_write & (op_word == 2'd2);
+  // A write to word 2 restarts the queue. The copies restart while the
+  // engine waits for the read, from a decoded register, ahead of the
+  // SRAM write.
+  always_ff @(posedge clk) begin
+    if (rst)
+      clear_select <= '0;
+    else if (context_start & ctx_req_write & (ctx_req_word[1:0] == 2'd2))
+      clear_select <= QUEUES'(1) << ctx_req_word[7:2];
+    else
+      clear_select <= '0;
+  end
+
+  assign clear_valid = (engine == CONTEXT_READ) & op_write & (op_word == 2'd2);
   assign clear_queue = op_queue;
   assign clear_word  = op_data;
 
@@ -684,15 +725,14 @@ module resp_poster
   // Queue state, registered at edge 4
   // --------------------------------------------------------------------------
 
-  logic               post_tmf;
-  logic [5:0]         post_slot;
-  logic [QUEUE_W-1:0] post_queue;
-  logic [INDEX_W-1:0] post_producer;
-  logic [INDEX_W-1:0] post_consumer;
-  logic [INDEX_W-1:0] post_last;
-  logic [3:0]         post_size;
-  logic               post_enable;
-  logic               post_sense;
+  logic                 post_tmf;
+  logic [SLOT_BITS-1:0] post_slot;
+  logic [INDEX_W-1:0]   post_producer;
+  logic [INDEX_W-1:0]   post_consumer;
+  logic [INDEX_W-1:0]   post_last;
+  logic [3:0]           post_size;
+  logic                 post_enable;
+  logic                 post_sense;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -713,7 +753,6 @@ module resp_poster
   // --------------------------------------------------------------------------
 
   logic [2:0]         n_elements;
-  logic [15:0]        offset;
   logic [INDEX_W-1:0] used;
   logic [INDEX_W-1:0] free_elements;
   logic [INDEX_W-1:0] to_end;
@@ -722,7 +761,6 @@ module resp_poster
   logic [INDEX_W-1:0] producer_next;
 
   assign n_elements    = elements(post_size);
-  assign offset        = post_producer * post_size;
   assign used          = post_producer - post_consumer;
   assign free_elements = (post_producer >= post_consumer) ? post_last - used : ~used;
   assign to_end        = post_last - post_producer;
@@ -733,7 +771,6 @@ module resp_poster
                          : post_producer + INDEX_W'(n_elements);
 
   logic [INDEX_W:0]   free_after;
-  logic [15:0]        seg_offset;
   logic [2:0]         run_end;
   logic [INDEX_W-1:0] index_next;
   logic               seg_sense;
@@ -742,7 +779,6 @@ module resp_poster
   always_ff @(posedge clk) begin
     if (engine == PREPARE) begin
       free_after <= {1'b0, free_elements} - {10'b0, n_elements};
-      seg_offset <= offset;
       index_next <= producer_next;
       seg_sense  <= post_sense;
       seg_enable <= post_enable;
@@ -771,13 +807,12 @@ module resp_poster
   logic [7:0]  beats_less_one;
   logic        request_valid;
   logic        request_taken;
-  logic        wb_taken;
   logic        job_space;
   logic        park_valid;
 
   assign space_ok      = seg_enable & ~free_after[INDEX_W];
   assign base          = queue_context[CTX_BASE + 4 +: 60];
-  assign first_address = base + {44'b0, seg_offset};
+  assign first_address = queue_context[CTX_NEXT_ADDRESS +: 60];
   assign address       = first_segment ? first_address : seg_address;
   assign remaining     = run_end - seg_chunk;
   assign near_4k       = (&address[7:2]) & (|address[1:0]);
@@ -870,6 +905,12 @@ module resp_poster
     end
   end
 
+  // Element address of the new PI, in 16-byte units
+  always_ff @(posedge clk) begin
+    if (engine == REQUEST)
+      next_address <= base + {44'b0, index_next * {12'b0, post_size}};
+  end
+
   // Index update and write-back at the write-back request
   assign index_valid = wb_taken;
   assign index_queue = post_queue;
@@ -909,7 +950,9 @@ module resp_poster
   assign job_valid = request_taken | wb_taken;
   assign job_kind  = (engine == WRITE_BACK) ? KIND_INDEX : post_tmf ? KIND_TMF : KIND_STAGE;
 
-  resp_poster_wdata u_wdata (
+  resp_poster_wdata #(
+    .SLOT_BITS (SLOT_BITS)
+  ) u_wdata (
     .clk             (clk),
     .rst             (rst),
     .job_valid       (job_valid),
@@ -925,7 +968,7 @@ module resp_poster
     .job_word        (queue_context[CTX_WRITE_BACK + 2 +: 2]),
     .stage_read      (stage_read),
     .stage_row       (stage_read_row),
-    .stage_port_free (~stage_write),
+    .stage_port_free (~stage_write_next),
     .stage_data      (stage_rdata),
     .release_valid   (release_valid),
     .release_slot    (release_slot),
@@ -954,8 +997,7 @@ module resp_poster
     .post_irq_enable (queue_context[CTX_IRQ_ENABLE]),
     .post_threshold  (queue_context[CTX_COALESCE_CNT +: 8]),
     .post_timeout    (queue_context[CTX_COALESCE_TMO +: 16]),
-    .clear_valid     (clear_valid),
-    .clear_queue     (clear_queue),
+    .clear_select    (clear_select),
     .irq_valid       (irq_valid),
     .irq_ready       (irq_ready),
     .irq_vector      (irq_vector)

@@ -16,8 +16,7 @@ module resp_poster_coalesce
   input  logic [15:0]        post_timeout,
 
   // Context write to word 2
-  input  logic               clear_valid,
-  input  logic [QUEUE_W-1:0] clear_queue,
+  input  logic [QUEUES-1:0]  clear_select,
 
   // Interrupt request to the crossing
   output logic               irq_valid,
@@ -25,11 +24,17 @@ module resp_poster_coalesce
   output logic [QUEUE_W-1:0] irq_vector
 );
 
+  // Time-outs are checked for one queue a cycle, queue q when now[5:0] = q,
+  // so an interrupt by time-out is raised up to 63 cycles after its time.
+  // The deadline kept is the first visit at or after it, in units of 64.
+  localparam int NOW_W  = 17;
+  localparam int LAP_W  = NOW_W - QUEUE_W;
+
   logic [7:0]        count    [QUEUES];
-  logic [15:0]       deadline [QUEUES];
+  logic [LAP_W-1:0]  deadline [QUEUES];
   logic [QUEUES-1:0] armed;
   logic [QUEUES-1:0] due;
-  logic [15:0]       now;
+  logic [NOW_W-1:0]  now;
 
   // --------------------------------------------------------------------------
   // Time base
@@ -39,31 +44,59 @@ module resp_poster_coalesce
     if (rst)
       now <= '0;
     else
-      now <= now + 16'd1;
+      now <= now + NOW_W'(1);
   end
 
   // --------------------------------------------------------------------------
-  // Event register
+  // Event registers
   // --------------------------------------------------------------------------
 
+  // The count of the queue is read a cycle ahead of its update. Responses
+  // are at least three cycles apart, so two events never meet here.
+  logic               post_event;
+  logic [QUEUE_W-1:0] post_event_queue;
+  logic [7:0]         post_event_threshold;
+  logic [15:0]        post_event_timeout;
   logic               event_valid;
   logic [QUEUE_W-1:0] event_queue;
   logic [7:0]         event_threshold;
-  logic [15:0]        event_timeout;
+  logic [NOW_W-1:0]   post_event_expiry;
+  logic [LAP_W-1:0]   event_lap;
+  logic               event_timed;
+  logic [7:0]         event_count;
+  logic               accepted;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      post_event  <= 1'b0;
       event_valid <= 1'b0;
-    else
-      event_valid <= post_valid & post_irq_enable;
+    end else begin
+      post_event  <= post_valid & post_irq_enable;
+      event_valid <= post_event;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (post_valid) begin
-      event_queue     <= post_queue;
-      event_threshold <= post_threshold;
-      event_timeout   <= post_timeout;
+      post_event_queue     <= post_queue;
+      post_event_threshold <= post_threshold;
+      post_event_timeout   <= post_timeout;
     end
+  end
+
+  // One cycle more keeps the first visit after the cycle of the update
+  assign post_event_expiry = now + NOW_W'(post_event_timeout) + NOW_W'(1);
+
+  always_ff @(posedge clk) begin
+    event_queue     <= post_event_queue;
+    event_threshold <= post_event_threshold;
+    event_lap       <= post_event_expiry[NOW_W-1:QUEUE_W] +
+                       LAP_W'(post_event_queue < post_event_expiry[QUEUE_W-1:0]);
+    event_timed     <= post_event_timeout != 16'd0;
+    if (clear_select[post_event_queue] | (accepted & (irq_vector == post_event_queue)))
+      event_count <= '0;
+    else
+      event_count <= count[post_event_queue];
   end
 
   // --------------------------------------------------------------------------
@@ -72,7 +105,6 @@ module resp_poster_coalesce
 
   // An interrupt accepted in the cycle of a response restarts the count, so
   // that response becomes the first of the next interval.
-  logic               accepted;
   logic               restart;
   logic [7:0]         count_base;
   logic [7:0]         count_next;
@@ -80,9 +112,42 @@ module resp_poster_coalesce
 
   assign accepted   = irq_valid & irq_ready;
   assign restart    = accepted & (irq_vector == event_queue);
-  assign count_base = restart ? 8'd0 : count[event_queue];
+  assign count_base = restart ? 8'd0 : event_count;
   assign count_next = (count_base == 8'hFF) ? count_base : count_base + 8'd1;
   assign reach      = (count_next == event_threshold) | (event_threshold <= 8'd1);
+
+  // --------------------------------------------------------------------------
+  // Time-out scan
+  // --------------------------------------------------------------------------
+
+  // The deadline of the queue is compared in one cycle and acted on in the
+  // next, unless the queue was armed again in between.
+  logic [QUEUE_W-1:0] scan_queue;
+  logic               scan_hit;
+  logic [QUEUE_W-1:0] hit_queue;
+  logic               hit_valid;
+  logic               rearm;
+  logic [QUEUES-1:0]  expired;
+
+  assign scan_queue = now[QUEUE_W-1:0];
+  assign scan_hit   = armed[scan_queue] & (deadline[scan_queue] == now[NOW_W-1:QUEUE_W]);
+  assign rearm      = event_valid & (count_base == 8'd0) & (event_queue == scan_queue);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hit_valid <= 1'b0;
+    else
+      hit_valid <= scan_hit & ~rearm;
+  end
+
+  always_ff @(posedge clk) begin
+    hit_queue <= scan_queue;
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      expired[q] = hit_valid & (hit_queue == QUEUE_W'(q)) & armed[q];
+  end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -90,18 +155,18 @@ module resp_poster_coalesce
         count[q] <= '0;
         armed[q] <= 1'b0;
         due[q]   <= 1'b0;
-      end else if (clear_valid & (clear_queue == QUEUE_W'(q))) begin
+      end else if (clear_select[q]) begin
         count[q] <= '0;
         armed[q] <= 1'b0;
         due[q]   <= 1'b0;
       end else if (event_valid & (event_queue == QUEUE_W'(q))) begin
         count[q] <= count_next;
         if (count_base == 8'd0)
-          armed[q] <= event_timeout != 16'd0;
-        else if (armed[q] & (deadline[q] == now))
+          armed[q] <= event_timed;
+        else if (expired[q])
           armed[q] <= 1'b0;
         due[q] <= reach | (due[q] & ~(loaded & (irq_vector == QUEUE_W'(q)))) |
-                  (armed[q] & ~restart & (deadline[q] == now));
+                  (expired[q] & ~restart);
       end else if (accepted & (irq_vector == QUEUE_W'(q))) begin
         count[q] <= '0;
         armed[q] <= 1'b0;
@@ -109,7 +174,7 @@ module resp_poster_coalesce
           due[q] <= 1'b0;
       end else if (loaded & (irq_vector == QUEUE_W'(q))) begin
         due[q] <= 1'b0;
-      end else if (armed[q] & (deadline[q] == now)) begin
+      end else if (expired[q]) begin
         armed[q] <= 1'b0;
         due[q]   <= 1'b1;
       end
@@ -119,7 +184,7 @@ module resp_poster_coalesce
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (event_valid & (event_queue == QUEUE_W'(q)) & (count_base == 8'd0))
-        deadline[q] <= now + event_timeout;
+        deadline[q] <= event_lap;
     end
   end
 

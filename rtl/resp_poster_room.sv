@@ -17,6 +17,7 @@ module resp_poster_room
   input  logic [QUEUE_W-1:0]        consume_queue,
   input  logic [INDEX_W-1:0]        consume_count,
   input  logic                      clear_valid,
+  input  logic [QUEUES-1:0]         clear_select,
   input  logic [QUEUE_W-1:0]        clear_queue,
   input  logic [INDEX_W-1:0]        clear_last,
 
@@ -31,6 +32,7 @@ module resp_poster_room
   // and owed by one, so it leaves slack unchanged and needs no update here.
   // Admission holds while slack >= n, which is (owed + 1) * n <= free.
   localparam int SLACK_W = INDEX_W + 1;
+  localparam int DROPS   = 4;
 
   function automatic logic [SLACK_W-1:0] elements(input logic [3:0] size);
     if (size <= 4'd1)
@@ -68,50 +70,131 @@ module resp_poster_room
   end
 
   // --------------------------------------------------------------------------
-  // Common adders
+  // Drop queue
   // --------------------------------------------------------------------------
 
-  // Events of one cycle may meet on a queue. The admit sum then carries the
-  // drop and the consumption, and the drop sum carries the consumption.
-  logic [SLACK_W-1:0] a_elements;
-  logic [SLACK_W-1:0] d_elements;
-  logic [SLACK_W-1:0] c_amount;
-  logic               ad_same;
-  logic               c_meets_a;
-  logic               c_meets_d;
-  logic [SLACK_W-1:0] a_sum;
-  logic [SLACK_W-1:0] d_sum;
+  // Admissions and drops share one update port. Admissions come at least
+  // five cycles apart and go first; a drop only returns room, so it may
+  // wait here.
+  logic [QUEUE_W-1:0] drop_entry [DROPS];
+  logic [1:0]         drop_head;
+  logic [1:0]         drop_tail;
+  logic [2:0]         drop_count;
+  logic               drop_pop;
+
+  assign drop_pop = ~a_valid & (drop_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_head  <= '0;
+      drop_tail  <= '0;
+      drop_count <= '0;
+    end else begin
+      if (d_valid)
+        drop_tail <= drop_tail + 2'd1;
+      if (drop_pop)
+        drop_head <= drop_head + 2'd1;
+      drop_count <= drop_count + {2'b0, d_valid} - {2'b0, drop_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_valid)
+      drop_entry[drop_tail] <= d_queue;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read stage
+  // --------------------------------------------------------------------------
+
+  logic               e_valid;
+  logic [QUEUE_W-1:0] e_queue;
+  logic [SLACK_W-1:0] e_elements;
+  logic [SLACK_W-1:0] e_read;
+  logic [SLACK_W-1:0] c_read;
+
+  logic               we_valid;
+  logic [QUEUE_W-1:0] we_queue;
+  logic [SLACK_W-1:0] we_value;
+  logic [SLACK_W-1:0] we_delta;
+  logic               wc_valid;
+  logic [QUEUE_W-1:0] wc_queue;
+  logic [SLACK_W-1:0] wc_value;
+  logic [SLACK_W-1:0] wc_amount;
+  logic               w_same;
+  logic [SLACK_W-1:0] e_sum;
   logic [SLACK_W-1:0] c_sum;
 
-  assign a_elements = elements(element_size[a_queue*4 +: 4]);
-  assign d_elements = elements(element_size[d_queue*4 +: 4]);
-  assign c_amount   = {1'b0, consume_count};
-  assign ad_same    = d_valid & (d_queue == a_queue);
-  assign c_meets_a  = consume_valid & (consume_queue == a_queue);
-  assign c_meets_d  = consume_valid & (consume_queue == d_queue);
+  assign e_valid    = a_valid | drop_pop;
+  assign e_queue    = a_valid ? a_queue : drop_entry[drop_head];
+  assign e_elements = elements(element_size[e_queue*4 +: 4]);
 
-  assign a_sum = slack[a_queue] - (ad_same ? '0 : a_elements) + (c_meets_a ? c_amount : '0);
-  assign d_sum = slack[d_queue] + d_elements + (c_meets_d ? c_amount : '0);
-  assign c_sum = slack[consume_queue] + c_amount;
+  // Same-queue bypass from the write stage and from a restart
+  always_comb begin
+    if (clear_valid & (clear_queue == e_queue))
+      e_read = {1'b0, clear_last};
+    else if (we_valid & (we_queue == e_queue))
+      e_read = e_sum;
+    else if (wc_valid & ~w_same & (wc_queue == e_queue))
+      e_read = c_sum;
+    else
+      e_read = slack[e_queue];
+
+    if (clear_valid & (clear_queue == consume_queue))
+      c_read = {1'b0, clear_last};
+    else if (we_valid & (we_queue == consume_queue))
+      c_read = e_sum;
+    else if (wc_valid & ~w_same & (wc_queue == consume_queue))
+      c_read = c_sum;
+    else
+      c_read = slack[consume_queue];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      we_valid <= 1'b0;
+      wc_valid <= 1'b0;
+      w_same   <= 1'b0;
+    end else begin
+      we_valid <= e_valid;
+      wc_valid <= consume_valid;
+      w_same   <= e_valid & consume_valid & (e_queue == consume_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    we_queue  <= e_queue;
+    we_value  <= e_read;
+    we_delta  <= a_valid ? -e_elements : e_elements;
+    wc_queue  <= consume_queue;
+    wc_value  <= c_read;
+    wc_amount <= {1'b0, consume_count};
+  end
 
   // --------------------------------------------------------------------------
-  // Per-queue slack and room
+  // Write stage
   // --------------------------------------------------------------------------
+
+  // Two events on one queue meet in the admission port's sum
+  assign e_sum = we_value + we_delta + (w_same ? wc_amount : '0);
+  assign c_sum = wc_value + wc_amount;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (rst)
         slack[q] <= '0;
-      else if (clear_valid & (clear_queue == QUEUE_W'(q)))
+      else if (clear_select[q])
         slack[q] <= {1'b0, clear_last};
-      else if (a_valid & (a_queue == QUEUE_W'(q)))
-        slack[q] <= a_sum;
-      else if (d_valid & (d_queue == QUEUE_W'(q)))
-        slack[q] <= d_sum;
-      else if (consume_valid & (consume_queue == QUEUE_W'(q)))
+      else if (we_valid & (we_queue == QUEUE_W'(q)))
+        slack[q] <= e_sum;
+      else if (wc_valid & ~w_same & (wc_queue == QUEUE_W'(q)))
         slack[q] <= c_sum;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Room
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin

@@ -4,6 +4,9 @@
 
 module resp_poster_wdata
   import pqi_pkg::*;
+#(
+  parameter int SLOT_BITS = 5
+)
 (
   input  logic                 clk,
   input  logic                 rst,
@@ -12,7 +15,7 @@ module resp_poster_wdata
   input  logic                 job_valid,
   output logic                 job_space,
   input  logic [1:0]           job_kind,
-  input  logic [5:0]           job_slot,
+  input  logic [SLOT_BITS-1:0] job_slot,
   input  logic                 job_sense,
   input  logic [1:0]           job_first,
   input  logic [2:0]           job_chunks,
@@ -21,7 +24,8 @@ module resp_poster_wdata
   input  logic [INDEX_W-1:0]   job_index,
   input  logic [1:0]           job_word,
 
-  // Staging reads; the port is free when no write takes it
+  // Staging reads, registered; the port is free in the next cycle when no
+  // write takes it then
   output logic                 stage_read,
   output logic [7:0]           stage_row,
   input  logic                 stage_port_free,
@@ -29,7 +33,7 @@ module resp_poster_wdata
 
   // Staging slot released after its last read
   output logic                 release_valid,
-  output logic [5:0]           release_slot,
+  output logic [SLOT_BITS-1:0] release_slot,
 
   // TMF response fields, held until taken
   input  logic [QUEUE_W-1:0]   tmf_queue,
@@ -60,7 +64,7 @@ module resp_poster_wdata
 
   typedef struct packed {
     logic [1:0]         kind;
-    logic [5:0]         slot;
+    logic [SLOT_BITS-1:0] slot;
     logic               sense;
     logic [1:0]         first;
     logic [2:0]         chunks;
@@ -131,6 +135,8 @@ module resp_poster_wdata
   logic       credit;
   logic       launch;
   chunk_t     launched;
+  logic       c0_valid;
+  chunk_t     c0;
   logic       c1_valid;
   chunk_t     c1;
   logic       c2_valid;
@@ -141,13 +147,25 @@ module resp_poster_wdata
   assign chunk_last = {1'b0, step} == job.chunks - 3'd1;
   assign chunk_read = (job.kind == KIND_STAGE) &
                       ((chunk == 2'd0) | (job.sense & (chunk != 2'd3)));
-  assign credit     = ({2'b0, c1_valid} + {2'b0, c2_valid} + fifo_count) < 3'(CHUNKS);
-  assign launch      = (job_count != 4'd0) & credit & (~chunk_read | stage_port_free);
+  assign credit     = ({2'b0, c0_valid} + {2'b0, c1_valid} + {2'b0, c2_valid} + fifo_count) <
+                      3'(CHUNKS);
+  assign launch     = (job_count != 4'd0) & credit & (~chunk_read | stage_port_free);
   assign job_pop    = launch & chunk_last;
 
-  assign stage_read    = launch & chunk_read;
-  assign stage_row     = {job.slot, chunk};
-  // The slot is released a cycle after its last read is launched
+  // The read is decided a cycle ahead so that the macro enable comes
+  // straight from a register
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_read <= 1'b0;
+    else
+      stage_read <= launch & chunk_read;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_row <= 8'({job.slot, chunk});
+  end
+
+  // The slot is released in the cycle of its last read
   always_ff @(posedge clk) begin
     if (rst)
       release_valid <= 1'b0;
@@ -198,17 +216,21 @@ module resp_poster_wdata
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      c0_valid <= 1'b0;
       c1_valid <= 1'b0;
       c2_valid <= 1'b0;
     end else begin
-      c1_valid <= launch;
+      c0_valid <= launch;
+      c1_valid <= c0_valid;
       c2_valid <= c1_valid;
     end
   end
 
+  // c0 is only looked at with c0_valid, so it loads every cycle
   always_ff @(posedge clk) begin
-    if (launch)
-      c1 <= launched;
+    c0 <= launched;
+    if (c0_valid)
+      c1 <= c0;
     if (c1_valid)
       c2 <= c1;
   end
