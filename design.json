@@ -80,8 +80,8 @@
       "+test=reset",
       "+test=fullbanks",
       "+test=errors",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=cases",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -382,13 +382,17 @@ and may wrap from the ring's end to its base.
 A command IU is allocated a task tag and sent to the FTL as a command
 descriptor. Descriptors leave in the order in which their IUs were fetched.
 The FTL answers each command with one task completion carrying the tag. The
+tag is free again from the handshake of the completion's first beat, so a
+command descriptor with the same tag can follow while the completion's sense
+beats are still being sent. The
 engine then writes the command response to the OQ of the pair, writes the OQ
 PI back, and raises the OQ's interrupt under coalescing (5.5).
 
 Revision A reports a task that has an abort pending (5.3) with status TASK
-ABORTED and the aborted flag set, whatever the completion carries. Every
-other completion keeps the status, residual count and sense data given by the
-FTL.
+ABORTED and the aborted flag set, whatever the completion carries. The
+residual count and sense data of an aborted task are those that the FTL
+gives. Every other completion keeps the status, residual count and sense
+data given by the FTL.
 
 5.3 Task management
 -------------------
@@ -471,7 +475,7 @@ queue (word 2) before changing its base, size or element size.
 ----------
 
 SEC-DED protects the key and body words. A single-bit error is corrected and
-counted. A double-bit error is counted as uncorrectable. An uncorrectable key
+counted. A scan counts key errors only of slots that are eligible. A double-bit error is counted as uncorrectable. An uncorrectable key
 is treated as matching every scan, so its task is marked. An uncorrectable
 body ends its task without a response. A completion for a free tag is
 dropped and counted. An AXI read error drops the IU being fetched, counts it
@@ -564,6 +568,11 @@ Context writes to word 2 of a queue          Only when the queue is idle: no
                                              IU in the IQ, no response owed
 IU shorter than its type needs               Consumed as read, dropped and
                                              counted as a read error
+IU with a read error                         CI advances by the elements of
+                                             the type byte as received
+Fabric reset                                 Must also reset the DMA bridge's
+                                             AXI port and the FTL's link
+                                             state
 TMF with a read error                        Dropped, its queue is not held
 Uncorrectable body word                      Its OQ keeps n elements of room
                                              reserved until word 2 is written

@@ -1,0 +1,1421 @@
+// ============================================================================
+// test_program.sv : PQI engine bench tests and traffic generator
+// ============================================================================
+
+module test_program
+  import pqi_pkg::*;
+  import pqi_tb_pkg::*;
+(
+  input  logic clk,
+  input  logic pcie_clk,
+  output logic rst_n,
+  output logic pcie_rst_n
+);
+
+  localparam bit [7:0] FUNCTIONS [5] = '{TMF_ABORT_TASK, TMF_ABORT_TASK_SET, TMF_CLEAR_TASK_SET,
+                                         TMF_LUN_RESET, 8'h20};
+
+  // ==========================================================================
+  // Traffic generator
+  // ==========================================================================
+
+  bit     traffic_on;
+  int     traffic_period = 8;
+  int     traffic_queues [$];
+  int     tmf_pct;
+  int     unknown_pct;
+  int     lun_low;
+  int     lun_high = 31;
+  int     tmf_keep;
+  int     tmf_lun_low;
+  int     tmf_lun_high = 31;
+  int     credit;
+  int     open_tmfs [$];
+
+  function automatic int random_tmf(int q, int lun_from, int lun_to);
+    bit [7:0] func;
+    int       lun;
+    int       target;
+    func = FUNCTIONS[urange(0, 4)];
+    if (func == 8'h20 && !chance(20))
+      func = TMF_CLEAR_TASK_SET;
+    lun = urange(lun_from, lun_to);
+    target = pick_target(q, lun);
+    if (target < 0)
+      target = int'(rand32() % 65536);
+    return submit_tmf(q, lun, func, target);
+  endfunction
+
+  function automatic int tmfs_in_flight();
+    int kept [$];
+    foreach (open_tmfs[i])
+      if (ius[open_tmfs[i]].state != ST_RESPONDED && ius[open_tmfs[i]].state != ST_LOST)
+        kept.push_back(open_tmfs[i]);
+    open_tmfs = kept;
+    return open_tmfs.size();
+  endfunction
+
+  always @(posedge clk) begin
+    if (traffic_on && models_on && rst_n && traffic_queues.size() > 0) begin
+      credit++;
+      if (credit >= traffic_period) begin
+        int q;
+        int s;
+        q = traffic_queues[urange(0, traffic_queues.size() - 1)];
+        if (chance(unknown_pct)) begin
+          bit [7:0] code;
+          code = 8'(urange(0, 255));
+          if (code == IU_COMMAND || code == IU_TMF)
+            code = 8'h00;
+          s = submit_unknown(q, code);
+        end
+        else if (chance(tmf_pct)) begin
+          s = random_tmf(q, lun_low, lun_high);
+          if (s >= 0)
+            open_tmfs.push_back(s);
+        end else
+          s = submit_command(q, urange(lun_low, lun_high));
+        if (s >= 0) begin
+          credit -= traffic_period;
+          ring_iq(q);
+        end else if (credit > 4 * traffic_period) begin
+          credit = 4 * traffic_period;
+        end
+      end
+      if (tmf_keep > 0 && tmfs_in_flight() < tmf_keep) begin
+        int q;
+        int s;
+        q = traffic_queues[urange(0, traffic_queues.size() - 1)];
+        s = random_tmf(q, tmf_lun_low, tmf_lun_high);
+        if (s >= 0) begin
+          open_tmfs.push_back(s);
+          ring_iq(q);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit, string where);
+    int waited;
+    waited = 0;
+    while (!is_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!is_idle()) begin
+      fail($sformatf("%s: engine not idle after %0d cycles", where, limit));
+      report_pending();
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_state(int s, int state, int limit, string what);
+    int waited;
+    waited = 0;
+    while (ius[s].state < state && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ius[s].state < state) begin
+      fail($sformatf("%s: IU %0d (IQ %0d request %0d) still in state %0d after %0d cycles",
+                     what, s, ius[s].queue, ius[s].request, ius[s].state, limit));
+      report_pending();
+    end
+  endtask
+
+  task automatic wait_read(int tag, int limit);
+    int waited;
+    waited = 0;
+    while (!rb_done.exists(tag) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!rb_done.exists(tag))
+      fail($sformatf("no read-back for tag %0d of register %03h", tag, rb_address[tag]));
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [63:0] value);
+    int t;
+    t = cfg_read(address);
+    wait_read(t, 2000);
+    value = rb_data.exists(t) ? rb_data[t] : '0;
+  endtask
+
+  task automatic expect_register(bit [15:0] address, bit [63:0] value, bit [63:0] mask);
+    int t;
+    t = cfg_read_expect(address, value, mask);
+    wait_read(t, 2000);
+  endtask
+
+  // Configuration packets are executed in order, so a read-back confirms
+  // every write before it
+  task automatic cfg_sync();
+    expect_register(CFG_ID, ENGINE_ID, '1);
+  endtask
+
+  function automatic void define_pair(int q, int iq_size, int iq_esize, int iq_offset,
+                                      int oq_size, int oq_esize, int oq_offset,
+                                      int coalesce, int timeout, bit irq_enable);
+    iq[q] = '{base: alloc_ring(PAGE_IQ, q, iq_size * iq_esize, iq_offset), wb: alloc_wb(q),
+              size: iq_size, esize: iq_esize, enabled: 1, coalesce: 0, timeout: 0, irq_enable: 0};
+    oq[q] = '{base: alloc_ring(PAGE_OQ, q, oq_size * oq_esize, oq_offset), wb: alloc_wb(100 + q),
+              size: oq_size, esize: oq_esize, enabled: 1, coalesce: coalesce, timeout: timeout,
+              irq_enable: irq_enable};
+  endfunction
+
+  // Both contexts of a pair, OQ first so that a fetch always finds it
+  task automatic setup_pair(int q, int iq_size, int iq_esize, int iq_offset,
+                            int oq_size, int oq_esize, int oq_offset,
+                            int coalesce = 8, int timeout = 400, bit irq_enable = 1);
+    define_pair(q, iq_size, iq_esize, iq_offset, oq_size, oq_esize, oq_offset, coalesce, timeout, irq_enable);
+    model_context_reset(q, 0);
+    model_context_reset(q, 1);
+    write_context(q, 1);
+    write_context(q, 0);
+  endtask
+
+  // Same rings again, after a fabric reset or a word-2 write
+  task automatic restore_pair(int q);
+    iq[q].enabled = 1;
+    oq[q].enabled = 1;
+    model_context_reset(q, 0);
+    model_context_reset(q, 1);
+    write_context(q, 1);
+    write_context(q, 0);
+  endtask
+
+  task automatic disable_pair(int q);
+    iq[q].enabled = 0;
+    oq[q].enabled = 0;
+    write_context(q, 0);
+    write_context(q, 1);
+  endtask
+
+  task automatic simple_pairs(int count, int iq_size = 64, int oq_size = 64);
+    for (int q = 0; q < count; q++)
+      setup_pair(q, iq_size, 64, 0, oq_size, 64, 0);
+    cfg_sync();
+  endtask
+
+  // Commands that the FTL holds until released
+  task automatic hold_commands(int q, int lun, int count, ref int list [$]);
+    for (int i = 0; i < count; i++) begin
+      int s;
+      s = submit_command(q, lun);
+      if (s < 0)
+        fail($sformatf("no room in IQ %0d for held commands", q));
+      else
+        list.push_back(s);
+    end
+    ring_iq(q);
+  endtask
+
+  // Stops at the first IU that times out, so that one lost IU costs one wait
+  task automatic wait_all_fetched(ref int list [$], input int limit);
+    foreach (list[i]) begin
+      wait_state(list[i], ST_FETCHED, limit, "descriptor");
+      if (ius[list[i]].state < ST_FETCHED)
+        break;
+    end
+  endtask
+
+  task automatic run_tmf(int q, int lun, bit [7:0] func, int target, output int t);
+    t = submit_tmf(q, lun, func, target);
+    if (t < 0) begin
+      fail($sformatf("no room in IQ %0d for a TMF", q));
+      return;
+    end
+    ring_iq(q);
+    wait_state(t, ST_RESPONDED, 20000, "TMF response");
+  endtask
+
+  task automatic expect_aborted(ref int list [$], input bit aborted, input string what);
+    foreach (list[i]) begin
+      int s;
+      s = list[i];
+      if (ius[s].state == ST_RESPONDED && ius[s].resp_aborted != aborted)
+        fail($sformatf("%s: IU %0d (IQ %0d request %0d) aborted %0d, expected %0d",
+                       what, s, ius[s].queue, ius[s].request, ius[s].resp_aborted, aborted));
+    end
+  endtask
+
+  task automatic quiet_bus();
+    arready_pct = 100;
+    awready_pct = 100;
+    wready_pct = 100;
+    rgap_pct = 0;
+    rlat_min = 2;
+    rlat_max = 2;
+    blat_min = 2;
+    blat_max = 2;
+    desc_ready_pct = 100;
+    cpl_gap_pct = 0;
+    irq_ready_pct = 100;
+    db_gap_pct = 0;
+    consume_pct = 100;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Minimum length: 16 cycles of the slower clock
+  realtime reset_ns = 16.0;
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    pcie_rst_n = 1'b0;
+    fabric_reset = 1;
+    pcie_reset = 1;
+    if (models_on)
+      model_fabric_reset();
+    #(reset_ns);
+    rst_n = 1'b1;
+    pcie_rst_n = 1'b1;
+    fabric_reset = 0;
+    pcie_reset = 0;
+    models_on = 1;
+  endtask
+
+  task automatic reset_fabric();
+    rst_n = 1'b0;
+    fabric_reset = 1;
+    model_fabric_reset();
+    #(reset_ns);
+    rst_n = 1'b1;
+    fabric_reset = 0;
+  endtask
+
+  // Doorbells taken but not yet across are lost: ring every queue again
+  task automatic reset_pcie();
+    pcie_rst_n = 1'b0;
+    pcie_reset = 1;
+    irq_check = 0;
+    db_queue.delete();
+    for (int q = 0; q < NQ; q++) begin
+      if (iq[q].enabled)
+        ring_iq(q);
+      if (oq[q].enabled)
+        ring_oq(q);
+    end
+    #(reset_ns);
+    pcie_rst_n = 1'b1;
+    pcie_reset = 0;
+  endtask
+
+  // ==========================================================================
+  // Ending
+  // ==========================================================================
+
+  task automatic finish_test();
+    traffic_on = 0;
+    tmf_keep = 0;
+    ftl_hold = 0;
+    ftl_release_all(100);
+    for (int q = 0; q < NQ; q++)
+      oq_stall[q] = 0;
+    wait_idle(60000, "end of test");
+    final_check();
+    wait_cycles(600);
+    check_interrupts();
+    $display("FIGURE cycles %0d", cycle);
+    $display("summary: %0d IUs, %0d scans, %0d completions during scans, %0d TMF responses ahead of aborted responses, %0d slot-255 drops",
+             iu_count, scan_count, during_scan_cpl, case3_seen, case2_seen);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Sustained traffic: one command every 8 cycles across 32 queues while
+  // TMF scans run back to back
+  task automatic test_workload();
+    real command_interval;
+    real response_interval;
+    desc_ready_pct = 95;
+    arready_pct = 90;
+    awready_pct = 90;
+    wready_pct = 90;
+    rlat_min = 4;
+    rlat_max = 16;
+    blat_min = 2;
+    blat_max = 10;
+    cpl_delay_min = 40;
+    cpl_delay_max = 400;
+    drop_pct = 80;
+    drop_delay_max = 30;
+    consume_pct = 50;
+    for (int q = 0; q < 32; q++)
+      setup_pair(q, 64, 64, 0, 128, 64, 0, 8, 600, 1);
+    cfg_sync();
+    for (int q = 0; q < 32; q++)
+      traffic_queues.push_back(q);
+    for (int i = 0; i < 24; i++) begin
+      int q;
+      q = urange(0, 31);
+      if (submit_command(q, urange(0, 31)) >= 0)
+        ring_iq(q);
+    end
+    traffic_period = 8;
+    tmf_keep = 2;
+    traffic_on = 1;
+    wait_cycles(3000);
+    measuring = 1;
+    wait_cycles(12000);
+    measuring = 0;
+    traffic_on = 0;
+    tmf_keep = 0;
+    if (command_times.size() < 100 || response_times.size() < 100) begin
+      fail($sformatf("workload: %0d commands and %0d responses in the window",
+                     command_times.size(), response_times.size()));
+    end else begin
+      command_interval  = real'(command_times[$] - command_times[0]) / real'(command_times.size() - 1);
+      response_interval = real'(response_times[$] - response_times[0]) / real'(response_times.size() - 1);
+      $display("FIGURE command_interval_cycles %0.2f", command_interval);
+      $display("FIGURE response_interval_cycles %0.2f", response_interval);
+      $display("note: %0d scans, %0d commands and %0d responses measured", scan_count,
+               command_times.size(), response_times.size());
+    end
+  endtask
+
+  // No contention: completion to response write, and TMF parse to scan end
+  task automatic test_latency();
+    int t;
+    quiet_bus();
+    cpl_delay_min = 40;
+    cpl_delay_max = 40;
+    sense_pct = 0;
+    simple_pairs(2);
+    latency_on = 1;
+    for (int i = 0; i < 16; i++) begin
+      int s;
+      s = submit_command(i % 2, urange(0, 31));
+      ring_iq(i % 2);
+      wait_state(s, ST_RESPONDED, 2000, "latency command");
+      wait_cycles(60);
+    end
+    for (int i = 0; i < 3; i++) begin
+      run_tmf(i % 2, 7 + i, FUNCTIONS[i + 1], 0, t);
+      wait_cycles(60);
+    end
+    latency_on = 0;
+    if (latency_samples < 16)
+      fail($sformatf("latency: %0d response writes measured", latency_samples));
+    $display("FIGURE response_latency_cycles %0d", latency_max);
+    $display("FIGURE scan_latency_cycles %0d", scan_latency_max);
+    if (latency_max > 7)
+      fail($sformatf("response latency %0d cycles, limit 7", latency_max));
+    if (scan_latency_max > 262 || scan_latency_max < 0)
+      fail($sformatf("scan latency %0d cycles, limit 262", scan_latency_max));
+  endtask
+
+  // Task management: every function, marks during the scan, waiting
+  // commands, back-to-back IUs, a TMF waiting behind a draining one
+  task automatic test_tmf();
+    int held [$];
+    int other [$];
+    int later_other [$];
+    int later_same [$];
+    int t;
+    int t1;
+    int t2;
+    for (int q = 0; q < 6; q++)
+      setup_pair(q, 32, (q % 2) ? 32 : 64, 0, 32, 64, 0);
+    cfg_sync();
+
+    // All four functions and an unknown code, which acts as CLEAR TASK SET
+    foreach (FUNCTIONS[f]) begin
+      held.delete();
+      other.delete();
+      ftl_hold = 1;
+      drop_pct = 100;
+      hold_commands(0, 3, 4, held);
+      hold_commands(1, 3, 4, held);
+      hold_commands(0, 4, 2, other);
+      hold_commands(2, 3, 2, held);
+      wait_all_fetched(held, 3000);
+      wait_all_fetched(other, 3000);
+      run_tmf(0, 3, FUNCTIONS[f], ius[held[1]].request, t);
+      ftl_hold = 0;
+      ftl_release_all(300);
+      wait_idle(5000, "TMF function");
+      expect_aborted(other, 0, "other LUN");
+    end
+
+    // DR-02: marked tasks completing during the scan
+    held.delete();
+    ftl_hold = 1;
+    drop_pct = 0;
+    scan_cpl_pct = 100;
+    hold_commands(2, 5, 12, held);
+    hold_commands(3, 5, 12, held);
+    wait_all_fetched(held, 3000);
+    run_tmf(1, 5, TMF_CLEAR_TASK_SET, 0, t);
+    ftl_hold = 0;
+    ftl_release_all(200);
+    wait_idle(5000, "DR-02");
+    drop_pct = 100;
+    scan_cpl_pct = 0;
+
+    // DR-07: commands waiting in the rings when the TMF arrives
+    held.delete();
+    later_same.delete();
+    other.delete();
+    ftl_hold = 1;
+    for (int i = 0; i < 2; i++)
+      held.push_back(submit_command(0, 6));
+    t = submit_tmf(0, 6, TMF_ABORT_TASK_SET, 0);
+    for (int i = 0; i < 2; i++)
+      later_same.push_back(submit_command(0, 6));
+    for (int i = 0; i < 3; i++)
+      other.push_back(submit_command(1, 6));
+    ring_iq(1);
+    ring_iq(0);
+    wait_state(t, ST_RESPONDED, 20000, "DR-07 TMF");
+    ftl_hold = 0;
+    ftl_release_all(200);
+    wait_idle(5000, "DR-07");
+    expect_aborted(held, 1, "DR-07 ahead of the TMF");
+    expect_aborted(later_same, 0, "DR-07 behind the TMF");
+    expect_aborted(other, 0, "DR-07 other queue, ABORT TASK SET");
+
+    // Command and TMF back to back, both orders
+    held.delete();
+    later_same.delete();
+    ftl_hold = 1;
+    held.push_back(submit_command(3, 7));
+    t = submit_tmf(3, 7, TMF_ABORT_TASK, ius[held[0]].request);
+    ring_iq(3);
+    t1 = submit_tmf(4, 7, TMF_LUN_RESET, 0);
+    later_same.push_back(submit_command(4, 7));
+    ring_iq(4);
+    wait_state(t, ST_RESPONDED, 20000, "back-to-back TMF");
+    wait_state(t1, ST_RESPONDED, 20000, "back-to-back TMF");
+    ftl_hold = 0;
+    ftl_release_all(200);
+    wait_idle(5000, "back to back");
+    expect_aborted(held, 1, "command just ahead of ABORT TASK");
+    expect_aborted(later_same, 0, "command just behind LUN RESET");
+
+    // Second-review case 1: a second TMF waits while the first drains;
+    // later commands on its LUN come from another queue and its own queue
+    held.delete();
+    later_other.delete();
+    later_same.delete();
+    ftl_hold = 1;
+    drop_pct = 100;
+    drop_delay_max = 1500;
+    hold_commands(0, 8, 4, held);
+    hold_commands(1, 8, 2, held);
+    wait_all_fetched(held, 3000);
+    t1 = submit_tmf(2, 8, TMF_CLEAR_TASK_SET, 0);
+    ring_iq(2);
+    wait_state(t1, ST_FETCHED, 3000, "case 1 first TMF");
+    t2 = submit_tmf(3, 8, TMF_LUN_RESET, 0);
+    ring_iq(3);
+    wait_cycles(150);
+    hold_commands(1, 8, 3, later_other);
+    hold_commands(3, 8, 3, later_same);
+    wait_state(t2, ST_RESPONDED, 20000, "case 1 second TMF");
+    drop_delay_max = 60;
+    ftl_hold = 0;
+    ftl_release_all(200);
+    wait_idle(5000, "case 1");
+    expect_aborted(held, 1, "case 1 held before the first TMF");
+    expect_aborted(later_other, 1, "case 1 other queue while the second TMF waits");
+    expect_aborted(later_same, 0, "case 1 behind the second TMF");
+
+    // Second-review case 3: a TMF response may come before the responses
+    // of the tasks it aborted; the bench accepts either order
+    held.delete();
+    ftl_hold = 1;
+    hold_commands(4, 9, 6, held);
+    hold_commands(5, 9, 6, held);
+    wait_all_fetched(held, 3000);
+    consume_pct = 5;
+    run_tmf(0, 9, TMF_LUN_RESET, 0, t);
+    consume_pct = 40;
+    ftl_hold = 0;
+    wait_idle(5000, "case 3");
+    expect_aborted(held, 1, "case 3");
+
+    // Random traffic with TMFs
+    drop_pct = 60;
+    scan_cpl_pct = 30;
+    for (int q = 0; q < 6; q++)
+      traffic_queues.push_back(q);
+    traffic_period = 10;
+    tmf_pct = 8;
+    lun_high = 7;
+    traffic_on = 1;
+    wait_cycles(4000);
+    traffic_on = 0;
+  endtask
+
+  // Element sizes 16 to 128, IUs spanning elements, ring wrap, 4 KB splits
+  task automatic test_rings();
+    bit [63:0] value;
+    for (int round = 0; round < 2; round++) begin
+      for (int q = 0; q < 8; q++) begin
+        int ie;
+        int oe;
+        int isize;
+        int osize;
+        int ioff;
+        int ooff;
+        ie = 16 * (((q + round * 3) % 8) + 1);
+        oe = 16 * (8 - ((q + round * 5) % 8));
+        isize = (64 + ie - 1) / ie + 1 + urange(0, 8);
+        osize = ceil_div(64, oe) + 1 + urange(0, 8);
+        ioff = (4096 - ((isize * ie) / 2 / 16) * 16) % 4096;
+        ooff = (4096 - ((osize * oe) / 2 / 16) * 16) % 4096;
+        // DR-04: 48-byte elements across 4 KB
+        if (ie == 48)
+          ioff = 4096 - 2 * 48 - 16;
+        if (oe == 48)
+          ooff = 4096 - 2 * 48 - 16;
+        if (round > 0)
+          disable_pair(q);
+        if (round > 0 && q < 2)
+          disable_pair(q + 8);
+        setup_pair(q, isize, ie, ioff, osize, oe, ooff, urange(0, 4), urange(0, 1) * 300, 1);
+      end
+      setup_pair(8, 2, 64, 0, 2, 64, 0, 1, 0, 1);
+      setup_pair(9, 4096, 16, 4096 - 32, 4096, 16, 16, 8, 200, 1);
+      cfg_sync();
+      traffic_queues.delete();
+      for (int q = 0; q < 10; q++)
+        traffic_queues.push_back(q);
+      traffic_period = 9;
+      tmf_pct = 8;
+      unknown_pct = 4;
+      lun_high = 5;
+      traffic_on = 1;
+      wait_cycles(round == 0 ? 5000 : 2500);
+      traffic_on = 0;
+      wait_idle(20000, "rings");
+    end
+    read_register(CFG_ERROR_COUNTS, value);
+    if (int'(value[31:16]) != exp_unknown)
+      fail($sformatf("ERROR_COUNTS unknown IUs %0d, expected %0d", value[31:16], exp_unknown));
+  endtask
+
+  // A full OQ never blocks other queues or completions
+  task automatic test_oqfull();
+    int start_count [NQ];
+    int during;
+    setup_pair(0, 32, 64, 0, 8, 64, 0);
+    setup_pair(1, 32, 64, 0, 13, 16, 0);
+    for (int q = 2; q < 6; q++)
+      setup_pair(q, 32, 64, 0, 64, 64, 0);
+    cfg_sync();
+    for (int q = 0; q < 6; q++)
+      traffic_queues.push_back(q);
+    traffic_period = 8;
+    tmf_pct = 4;
+    tmf_keep = 1;
+    lun_high = 15;
+    traffic_on = 1;
+    wait_cycles(1000);
+
+    // DR-05, second-review case 4: host stops reading OQ 0 and OQ 1
+    oq_stall[0] = 1;
+    oq_stall[1] = 1;
+    for (int q = 0; q < NQ; q++)
+      start_count[q] = oq_count[q];
+    wait_cycles(5000);
+    during = 0;
+    for (int q = 2; q < 6; q++) begin
+      if (oq_count[q] - start_count[q] < 40)
+        fail($sformatf("OQ %0d: only %0d responses while OQ 0 and 1 were full", q, oq_count[q] - start_count[q]));
+      during += oq_count[q] - start_count[q];
+    end
+    // Second-review case 5, revision A: a response takes the last free elements
+    if (!oq_full_seen[0] || !oq_full_seen[1])
+      fail($sformatf("stalled OQs never filled (OQ 0 %0d, OQ 1 %0d)", oq_full_seen[0], oq_full_seen[1]));
+    if (iq_ci[0] == iq_pi[0] && iq_ci[1] == iq_pi[1])
+      fail("fetch of the stalled queue pairs never stopped");
+    $display("note: %0d responses on other queues while two OQs were full", during);
+    oq_stall[0] = 0;
+    oq_stall[1] = 0;
+    wait_cycles(1500);
+    traffic_on = 0;
+    tmf_keep = 0;
+  endtask
+
+  // Queue set-up by packets, every register kind, RC clearing, interrupts
+  task automatic test_config();
+    bit [63:0] value;
+    int        held [$];
+    int        t;
+    longint    published;
+    bit [255:0] context_word;
+
+    // Identity and reset values
+    expect_register(CFG_ID, ENGINE_ID, '1);
+    expect_register(CFG_STATUS, 0, '1);
+    expect_register(CFG_TASK_COUNT, 0, 64'h1FFF);
+    expect_register(CFG_ECC_COUNTS, 0, '1);
+    expect_register(CFG_ERROR_COUNTS, 0, '1);
+    expect_register(CFG_ECC_INJECT, 0, 64'h3);
+
+    // Read-only registers ignore writes
+    cfg_write(CFG_ID, 64'h0123_4567_89AB_CDEF);
+    cfg_write(CFG_STATUS, '1);
+    cfg_write(CFG_TASK_COUNT, '1);
+    expect_register(CFG_ID, ENGINE_ID, '1);
+    expect_register(CFG_STATUS, 0, '1);
+    expect_register(CFG_TASK_COUNT, 0, 64'h1FFF);
+
+    // Read-write registers
+    cfg_write(CFG_ECC_KEY_MASK, 64'h0000_0002_A5C3_9E17);
+    cfg_write(CFG_ECC_BODY_MASK_L, 64'hDEAD_BEEF_0BAD_F00D);
+    cfg_write(CFG_ECC_BODY_MASK_H, 64'h1234_5678_9ABC_DEF0);
+    expect_register(CFG_ECC_KEY_MASK, 64'h0000_0002_A5C3_9E17, 64'h3_FFFF_FFFF);
+    expect_register(CFG_ECC_BODY_MASK_L, 64'hDEAD_BEEF_0BAD_F00D, '1);
+    expect_register(CFG_ECC_BODY_MASK_H, 64'h1234_5678_9ABC_DEF0, '1);
+    cfg_write(CFG_ECC_KEY_MASK, 0);
+    cfg_write(CFG_ECC_BODY_MASK_L, 0);
+    cfg_write(CFG_ECC_BODY_MASK_H, 0);
+    expect_register(CFG_ECC_BODY_MASK_H, 0, '1);
+
+    // Unmapped addresses read zero
+    expect_register(16'h0209, 0, '1);
+    expect_register(16'h020F, 0, '1);
+    expect_register(16'h02FF, 0, '1);
+    expect_register(16'h0400, 0, '1);
+    expect_register(16'hFFFF, 0, '1);
+
+    // Context words read back as written (defined fields, queue disabled)
+    for (int i = 0; i < 3; i++) begin
+      int         q;
+      bit [255:0] w;
+      bit [255:0] defined;
+      q = (i == 0) ? 5 : (i == 1) ? 17 : 63;
+      for (int outbound = 0; outbound < 2; outbound++) begin
+        bit [15:0] a;
+        ring_t     r;
+        r = '{base: rand64() & ~64'hF, wb: rand64() & ~64'h3, size: urange(2, 4096), esize: 16 * urange(1, 8),
+              enabled: 0, coalesce: urange(0, 255), timeout: urange(0, 65535), irq_enable: 1};
+        w = ring_word(r, outbound[0]);
+        defined = '0;
+        defined[139:128] = '1;
+        defined[148:144] = '1;
+        if (outbound) begin
+          defined[176:152] = '1;
+        end
+        a = (outbound ? CFG_OQ_CONTEXT : CFG_IQ_CONTEXT) + 16'(q * 4);
+        cfg_write(a + 0, w[63:0]);
+        cfg_write(a + 1, w[127:64]);
+        cfg_write(a + 2, w[191:128]);
+        expect_register(a + 0, w[63:0], '1);
+        expect_register(a + 1, w[127:64], '1);
+        expect_register(a + 2, w[191:128], defined[191:128]);
+      end
+    end
+
+    // Queue pairs with every coalescing mode
+    setup_pair(0, 32, 64, 0, 32, 64, 0, 4, 0, 1);
+    setup_pair(1, 32, 64, 0, 32, 64, 0, 0, 0, 1);
+    setup_pair(2, 32, 64, 0, 32, 64, 0, 100, 300, 1);
+    setup_pair(3, 32, 64, 0, 32, 64, 0, 1, 0, 0);
+    cfg_sync();
+    context_word = ring_word(oq[2], 1);
+    expect_register(CFG_OQ_CONTEXT + 2 * 4 + 2, context_word[191:128], 64'h1_FFFF_FFFF_FFFF);
+    for (int i = 0; i < 10; i++) begin
+      void'(submit_command(0, 1));
+      ring_iq(0);
+      wait_cycles(30);
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(submit_command(1, 1));
+      void'(submit_command(3, 1));
+      ring_iq(1);
+      ring_iq(3);
+    end
+    wait_idle(5000, "coalescing");
+    wait_cycles(100);
+    if (oq_irqs[0] != 2 || oq_irqs[1] != 3 || oq_irqs[3] != 0)
+      fail($sformatf("interrupts: OQ 0 %0d (10 responses, count 4), OQ 1 %0d (3, every), OQ 3 %0d (disabled)",
+                     oq_irqs[0], oq_irqs[1], oq_irqs[3]));
+
+    // Time-out: one response, count never reached
+    void'(submit_command(2, 1));
+    ring_iq(2);
+    wait_idle(3000, "time-out");
+    published = oq_last_publish[2];
+    wait_cycles(600);
+    if (oq_irqs[2] != 1)
+      fail($sformatf("OQ 2: %0d interrupts after one response and a 300-cycle time-out", oq_irqs[2]));
+    else if (irq_last[2] - published < 250 || irq_last[2] - published > 420)
+      fail($sformatf("OQ 2: time-out interrupt %0d cycles after the response", irq_last[2] - published));
+
+    // STATUS and TASK_COUNT while a TMF waits for dropped tasks
+    ftl_hold = 1;
+    drop_pct = 100;
+    drop_delay_min = 1000;
+    drop_delay_max = 1500;
+    hold_commands(0, 2, 3, held);
+    hold_commands(1, 5, 2, held);
+    wait_all_fetched(held, 3000);
+    t = submit_tmf(1, 2, TMF_CLEAR_TASK_SET, 0);
+    ring_iq(1);
+    wait_state(t, ST_COMPLETED, 3000, "abort-end");
+    read_register(CFG_STATUS, value);
+    if (value[0] != 1 || value[6:1] == 0)
+      fail($sformatf("STATUS %h while a TMF waits for its tasks", value));
+    expect_register(CFG_TASK_COUNT, 5, 64'h1FFF);
+    drop_delay_min = 1;
+    drop_delay_max = 60;
+    ftl_hold = 0;
+    ftl_release_all(100);
+    wait_idle(5000, "TMF drain");
+    expect_register(CFG_STATUS, 0, '1);
+    expect_register(CFG_TASK_COUNT, 0, 64'h1FFF);
+
+    // RC counters clear on any write
+    void'(submit_unknown(3, 8'h77));
+    ring_iq(3);
+    wait_idle(3000, "unknown IU");
+    expect_register(CFG_ERROR_COUNTS, 64'(exp_unknown) << 16, '1);
+    cfg_write(CFG_ERROR_COUNTS, 64'h1234);
+    expect_register(CFG_ERROR_COUNTS, 0, '1);
+
+    // Word-2 write resets the indices of a pair in use
+    restore_pair(0);
+    cfg_sync();
+    for (int q = 0; q < 4; q++)
+      traffic_queues.push_back(q);
+    traffic_period = 12;
+    tmf_pct = 5;
+    traffic_on = 1;
+    wait_cycles(2000);
+    traffic_on = 0;
+  endtask
+
+  // SEC-DED: injections into keys and bodies, quiet and during scans (DR-01)
+  task automatic inject(bit body, bit [127:0] mask, int kind);
+    bit [63:0] value;
+    if (body) begin
+      cfg_write(CFG_ECC_BODY_MASK_L, mask[63:0]);
+      cfg_write(CFG_ECC_BODY_MASK_H, mask[127:64]);
+      cfg_write(CFG_ECC_INJECT, 2);
+    end else begin
+      cfg_write(CFG_ECC_KEY_MASK, mask[63:0]);
+      cfg_write(CFG_ECC_INJECT, 1);
+    end
+    cfg_sync();
+    if (body)
+      inject_body = kind;
+    else
+      inject_key = kind;
+  endtask
+
+  task automatic wait_injected();
+    bit [63:0] value;
+    for (int i = 0; i < 40; i++) begin
+      read_register(CFG_ECC_INJECT, value);
+      if (value[1:0] == 0)
+        return;
+      wait_cycles(20);
+    end
+    fail("ECC injection never applied");
+  endtask
+
+  task automatic test_ecc();
+    bit [63:0] value;
+    int        a [$];
+    int        b [$];
+    int        t;
+    int        s;
+    int        body_arms;
+    sense_pct = 0;
+    simple_pairs(4);
+    ftl_hold = 1;
+    drop_pct = 100;
+
+    // Key, single bit: corrected, matches as written
+    inject(0, 128'h8, 1);
+    hold_commands(0, 3, 1, a);
+    wait_all_fetched(a, 2000);
+    wait_injected();
+    hold_commands(1, 4, 1, b);
+    wait_all_fetched(b, 2000);
+    run_tmf(2, 3, TMF_CLEAR_TASK_SET, 0, t);
+    ftl_hold = 0;
+    ftl_release_all(100);
+    wait_idle(5000, "key single");
+    expect_aborted(a, 1, "corrected key, matching LUN");
+    expect_aborted(b, 0, "other LUN");
+
+    // Key, double bit: marked by a scan whatever its criteria
+    a.delete();
+    ftl_hold = 1;
+    inject(0, 128'h300, 2);
+    hold_commands(0, 5, 1, a);
+    wait_all_fetched(a, 2000);
+    wait_injected();
+    t = submit_tmf(2, 6, TMF_LUN_RESET, 0);
+    ring_iq(2);
+    wait_state(t, ST_COMPLETED, 3000, "abort-end");
+    ftl_hold = 0;
+    ftl_release_all(100);
+    wait_state(t, ST_RESPONDED, 3000, "TMF response");
+    wait_idle(5000, "key double");
+    expect_aborted(a, 1, "uncorrectable key");
+
+    // Body, single bit: corrected response
+    inject(1, 128'h1 << 40, 1);
+    s = submit_command(1, 1);
+    ring_iq(1);
+    wait_state(s, ST_FETCHED, 2000, "body single");
+    wait_injected();
+    wait_idle(5000, "body single");
+
+    // Body, double bit in the request ID: the task ends without a response
+    inject(1, 128'h3 << 98, 2);
+    s = submit_command(1, 1);
+    ring_iq(1);
+    wait_state(s, ST_FETCHED, 2000, "body double");
+    wait_injected();
+    wait_state(s, ST_COMPLETED, 2000, "body double");
+    wait_cycles(200);
+    wait_idle(5000, "body double");
+
+    read_register(CFG_ECC_COUNTS, value);
+    if (value[15:0] < 1 || value[31:16] < 1 || value[47:32] != 1 || value[63:48] != 1)
+      fail($sformatf("ECC_COUNTS %h: expected key corrected and uncorrectable, one body each", value));
+    cfg_write(CFG_ECC_COUNTS, 0);
+    expect_register(CFG_ECC_COUNTS, 0, '1);
+
+    // DR-01: single-bit injections while completions and scans run
+    traffic_queues = '{0, 1, 2};
+    lun_high = 7;
+    tmf_keep = 1;
+    tmf_lun_low = 8;
+    tmf_lun_high = 31;
+    traffic_period = 14;
+    drop_pct = 70;
+    traffic_on = 1;
+    body_arms = 0;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(300);
+      if (i % 2) begin
+        cfg_write(CFG_ECC_BODY_MASK_L, 64'h1 << urange(0, 63));
+        cfg_write(CFG_ECC_BODY_MASK_H, 0);
+        cfg_write(CFG_ECC_INJECT, 2);
+        body_arms++;
+      end else begin
+        cfg_write(CFG_ECC_KEY_MASK, 64'h1 << urange(0, 33));
+        cfg_write(CFG_ECC_INJECT, 1);
+      end
+      wait_injected();
+    end
+    traffic_on = 0;
+    tmf_keep = 0;
+    wait_idle(8000, "DR-01 traffic");
+    read_register(CFG_ECC_COUNTS, value);
+    if (value[47:32] != body_arms || value[63:48] != 0)
+      fail($sformatf("ECC_COUNTS %h after %0d single-bit body injections", value, body_arms));
+    cfg_write(CFG_ECC_COUNTS, 0);
+
+    // DR-01: double-bit key written while a scan runs, marked by the next one
+    a.delete();
+    b.delete();
+    ftl_hold = 1;
+    drop_pct = 100;
+    drop_delay_max = 400;
+    hold_commands(0, 1, 2, b);
+    wait_all_fetched(b, 2000);
+    t = submit_tmf(1, 1, TMF_CLEAR_TASK_SET, 0);
+    ring_iq(1);
+    wait_state(t, ST_FETCHED, 3000, "scan start");
+    cfg_write(CFG_ECC_KEY_MASK, 64'h3 << 20);
+    cfg_write(CFG_ECC_INJECT, 1);
+    cfg_sync();
+    inject_key = 2;
+    hold_commands(2, 9, 1, a);
+    wait_all_fetched(a, 2000);
+    if (ius[a[0]].desc_cycle > ius[t].end_seen)
+      note("double-bit key written after the scan ended");
+    wait_state(t, ST_RESPONDED, 5000, "TMF response");
+    drop_delay_max = 60;
+    t = submit_tmf(3, 20, TMF_ABORT_TASK_SET, 0);
+    ring_iq(3);
+    wait_state(t, ST_COMPLETED, 3000, "abort-end");
+    ftl_hold = 0;
+    ftl_release_all(100);
+    wait_idle(5000, "key during scan");
+    expect_aborted(a, 1, "uncorrectable key written during a scan");
+    read_register(CFG_ECC_COUNTS, value);
+    if (value[31:16] < 1)
+      fail($sformatf("ECC_COUNTS %h: no uncorrectable key counted", value));
+  endtask
+
+  // Resets: each alone in mid-traffic, both together, and swept across a
+  // doorbell crossing
+  task automatic restart_pairs(int count);
+    for (int q = 0; q < count; q++)
+      restore_pair(q);
+    cfg_sync();
+  endtask
+
+  task automatic test_reset();
+    bit [63:0] value;
+    cpl_gap_pct = 0;
+    traffic_queues = '{0, 1, 2, 3};
+    for (int q = 0; q < 4; q++)
+      define_pair(q, 32, 16 * (q + 1), 0, 32, 64, 0, 4, 200, 1);
+    restart_pairs(4);
+    traffic_period = 10;
+    tmf_pct = 5;
+    lun_high = 7;
+    traffic_on = 1;
+    wait_cycles(1500);
+
+    // Fabric reset alone, with a configuration write in the first cycle after
+    traffic_on = 0;
+    #(0.137);
+    reset_fabric();
+    cfg_write(CFG_ECC_KEY_MASK, 64'h1_2345_6789);
+    wait_cycles(10);
+    expect_register(CFG_ECC_KEY_MASK, 64'h1_2345_6789, 64'h3_FFFF_FFFF);
+    expect_register(CFG_TASK_COUNT, 0, 64'h1FFF);
+    expect_register(CFG_STATUS, 0, '1);
+    cfg_write(CFG_ECC_KEY_MASK, 0);
+    restart_pairs(4);
+    traffic_on = 1;
+    wait_cycles(1500);
+
+    // PCIe reset alone: the engine keeps running; doorbells are rung again
+    // in the first cycle after
+    db_gap_pct = 0;
+    #(0.291);
+    reset_pcie();
+    wait_cycles(1500);
+
+    // Both together
+    traffic_on = 0;
+    #(0.411);
+    reset_both();
+    restart_pairs(4);
+    traffic_on = 1;
+    wait_cycles(1000);
+    traffic_on = 0;
+    wait_idle(8000, "after resets");
+
+    // Sweep each reset's start across a doorbell crossing
+    for (int step = 0; step < 16; step++) begin
+      int      s;
+      realtime rung;
+      bit      fabric;
+      fabric = step >= 10;
+      s = submit_command(0, 1);
+      rung = last_db_time;
+      ring_iq(0);
+      while (last_db_time == rung)
+        @(posedge pcie_clk);
+      #(0.1 + 0.45 * (fabric ? step - 10 : step));
+      if (fabric) begin
+        reset_fabric();
+        restart_pairs(4);
+      end else begin
+        reset_pcie();
+      end
+      wait_idle(4000, $sformatf("reset sweep step %0d", step));
+    end
+    db_gap_pct = 20;
+  endtask
+
+  // Every bank full, then all but one: no slot handed out twice (DR-14);
+  // slot 255 dropped early in a scan (second-review case 2); scans under
+  // traffic with nearly full banks (DR-03, second-review case 6)
+  task automatic test_fullbanks();
+    int        waiting [$];
+    int        refill [$];
+    int        victim;
+    int        fence_tmf;
+    int        t;
+    int        fetched;
+    bit [63:0] value;
+    quiet_bus();
+    desc_ready_pct = 100;
+    for (int q = 0; q < 52; q++)
+      setup_pair(q, 128, 64, 0, 128, 64, 0, 16, 0, 1);
+    cfg_sync();
+    ftl_hold = 1;
+    for (int i = 0; i < TASK_SLOTS; i++)
+      void'(submit_command(i % 48, urange(0, 31)));
+    for (int q = 0; q < 48; q++)
+      ring_iq(q);
+    for (int i = 0; i < 60000 && tag_live.size() < TASK_SLOTS; i++)
+      @(posedge clk);
+
+    // CX7: commands wait for a slot with a TMF behind them
+    for (int i = 0; i < 8; i++)
+      waiting.push_back(submit_command(48, 9));
+    fence_tmf = submit_tmf(48, 9, TMF_ABORT_TASK_SET, 0);
+    drop_pct = 100;
+    ring_iq(48);
+    wait_cycles(400);
+    if (tag_live.size() != TASK_SLOTS)
+      fail($sformatf("%0d tasks allocated, expected every slot (%0d)", tag_live.size(), TASK_SLOTS));
+    expect_register(CFG_TASK_COUNT, TASK_SLOTS, 64'h1FFF);
+
+    // Free one bank: the waiting commands go there, and only there
+    ftl_release_bank(5);
+    for (int i = 0; i < 248; i++)
+      refill.push_back(submit_command(49 + i % 3, urange(0, 31)));
+    ring_iq(49);
+    ring_iq(50);
+    ring_iq(51);
+    wait_all_fetched(waiting, 5000);
+    wait_all_fetched(refill, 3000);
+    foreach (waiting[i])
+      if (ius[waiting[i]].tag >= 0 && ius[waiting[i]].tag[11:8] != 5)
+        fail($sformatf("IU %0d given tag %03h with only bank 5 free", waiting[i], ius[waiting[i]].tag));
+    read_register(CFG_ERROR_COUNTS, value);
+    if (value != 0)
+      fail($sformatf("ERROR_COUNTS %h with only good IUs", value));
+    read_register(CFG_STATUS, value);
+    $display("note: STATUS %h after the refill", value);
+    wait_state(fence_tmf, ST_RESPONDED, 8000, "CX7 TMF");
+    expect_aborted(waiting, 1, "CX7 allocated behind the fence");
+    foreach (refill[i])
+      if (ius[refill[i]].tag >= 0 && ius[refill[i]].tag[11:8] != 5)
+        fail($sformatf("IU %0d given tag %03h with only bank 5 free", refill[i], ius[refill[i]].tag));
+
+    // Case 2: the FTL drops slot 255 as the scan starts
+    victim = -1;
+    foreach (tag_live[tag])
+      if (tag[7:0] == 8'hFF) begin
+        victim = tag_live[tag];
+        break;
+      end
+    if (victim < 0) begin
+      fail("no task holds slot 255 with every bank full");
+    end else begin
+      int list [$];
+      list.push_back(victim);
+      drop_pct = 100;
+      t = submit_tmf(48, ius[victim].lun, TMF_LUN_RESET, 0);
+      ring_iq(48);
+      wait_state(t, ST_RESPONDED, 20000, "case 2 TMF");
+      wait_state(victim, ST_RESPONDED, 20000, "slot 255 task");
+      expect_aborted(list, 1, "case 2 slot 255");
+    end
+
+    // DR-03, case 6 and CX6: scans back to back under one command every 8
+    // cycles, with key write queues filling in nearly full banks
+    ftl_release_some(12, 300);
+    wait_cycles(400);
+    ftl_hold = 0;
+    cpl_delay_min = 150;
+    cpl_delay_max = 350;
+    drop_pct = 10;
+    scan_duration_max = 0;
+    scan_duration_min = NEVER;
+    for (int q = 0; q < 48; q++)
+      traffic_queues.push_back(q);
+    traffic_period = 8;
+    tmf_keep = 1;
+    traffic_on = 1;
+    wait_cycles(6000);
+    traffic_on = 0;
+    tmf_keep = 0;
+    if (scan_duration_max > 262 || scan_duration_min < 250)
+      fail($sformatf("scan took %0d to %0d cycles under traffic, expected 256 to 262",
+                     scan_duration_min, scan_duration_max));
+    $display("note: scans under traffic took %0d to %0d cycles", scan_duration_min, scan_duration_max);
+    ftl_release_all(3000);
+  endtask
+
+  // AXI errors, unknown IU types, completions for a free tag
+  task automatic test_errors();
+    int s;
+    setup_pair(0, 16, 64, 0, 16, 64, 0);
+    setup_pair(1, 32, 16, 0, 16, 64, 0);
+    setup_pair(2, 16, 64, 0, 16, 32, 0);
+    cfg_sync();
+
+    // Unknown IU types, one element each, between good IUs
+    void'(submit_command(1, 2));
+    void'(submit_unknown(1, 8'h00));
+    void'(submit_unknown(1, 8'hFF));
+    void'(submit_command(1, 2));
+    void'(submit_unknown(1, IU_RESPONSE));
+    void'(submit_tmf(1, 2, TMF_ABORT_TASK, 16'hFFFF));
+    void'(submit_command(1, 2));
+    ring_iq(1);
+    wait_idle(5000, "unknown IUs");
+
+    // AXI read error: the IU is dropped and its element consumed
+    inject_rresp = 1;
+    drop_next = 1;
+    void'(submit_command(0, 2));
+    ring_iq(0);
+    wait_cycles(300);
+    void'(submit_command(0, 2));
+    ring_iq(0);
+    wait_idle(5000, "read error");
+
+    // AXI write errors are counted
+    for (int i = 0; i < 2; i++) begin
+      inject_bresp = 1;
+      exp_write_error++;
+      void'(submit_command(2, 2));
+      ring_iq(2);
+      wait_idle(5000, "write error");
+    end
+
+    // Completions for a free tag, with and without sense beats
+    free_tag_queue.push_back(12'h0AB);
+    free_tag_sense.push_back(0);
+    free_tag_queue.push_back(12'h1FF);
+    free_tag_sense.push_back(1);
+    exp_free_tag += 2;
+    wait_cycles(100);
+    s = submit_command(2, 3);
+    ring_iq(2);
+    wait_idle(5000, "free tag");
+
+    expect_register(CFG_ERROR_COUNTS,
+                    {16'(exp_free_tag), 16'(exp_read_error), 16'(exp_unknown), 16'(exp_write_error)}, '1);
+    cfg_write(CFG_ERROR_COUNTS, 0);
+    expect_register(CFG_ERROR_COUNTS, 0, '1);
+  endtask
+
+  // Protocol model counterexamples, replayed as directed tests
+  task automatic test_cases();
+    int        list [$];
+    int        x [$];
+    int        t1;
+    int        t2;
+    int        t3;
+    int        d;
+    int        a;
+    int        b;
+    int        c;
+    int        start_pi;
+    quiet_bus();
+
+    // CX1: a 3-element OQ with n = 1 takes the response in revision A
+    setup_pair(1, 4, 64, 0, 3, 64, 0);
+    cfg_sync();
+    a = submit_command(1, 0);
+    ring_iq(1);
+    wait_state(a, ST_RESPONDED, 3000, "CX1");
+    if (oq_pi[1] != 1)
+      fail($sformatf("CX1: response not at OQ 1 element 0 (PI %0d)", oq_pi[1]));
+    wait_idle(3000, "CX1");
+
+    // CX2: owed count in the admission; the second TMF waits for space
+    setup_pair(0, 3, 64, 0, 2, 64, 0);
+    cfg_sync();
+    oq_stall[0] = 1;
+    t1 = submit_tmf(0, 1, TMF_ABORT_TASK_SET, 0);
+    t2 = submit_tmf(0, 1, TMF_ABORT_TASK_SET, 0);
+    ring_iq(0);
+    wait_state(t1, ST_RESPONDED, 3000, "CX2 first TMF");
+    wait_cycles(600);
+    if (ius[t2].state != ST_QUEUED || iq_ci[0] != 1)
+      fail($sformatf("CX2: second TMF fetched with OQ 0 full (state %0d, CI %0d)", ius[t2].state, iq_ci[0]));
+    oq_stall[0] = 0;
+    wait_state(t2, ST_RESPONDED, 3000, "CX2 second TMF");
+    wait_idle(3000, "CX2");
+
+    // CX3 (revision A form): a full OQ never holds the completion link
+    setup_pair(2, 3, 64, 0, 4, 64, 0);
+    setup_pair(3, 3, 64, 0, 4, 64, 0);
+    cfg_sync();
+    oq_stall[2] = 1;
+    a = submit_command(2, 0);
+    ring_iq(2);
+    wait_state(a, ST_RESPONDED, 3000, "CX3 first");
+    ftl_hold = 1;
+    a = submit_command(2, 0);
+    b = submit_command(2, 0);
+    c = submit_command(3, 0);
+    ring_iq(2);
+    ring_iq(3);
+    x = '{a, b, c};
+    wait_all_fetched(x, 3000);
+    ftl_release_all(1);
+    wait_state(c, ST_RESPONDED, 200, "CX3 command on the other queue");
+    wait_state(b, ST_RESPONDED, 200, "CX3 last free elements");
+    ftl_hold = 0;
+    oq_stall[2] = 0;
+    wait_idle(3000, "CX3");
+
+    // CX4: the hold stops TMF IUs of the queue too
+    setup_pair(4, 8, 32, 0, 8, 64, 0);
+    setup_pair(5, 8, 64, 0, 8, 64, 0);
+    cfg_sync();
+    ftl_hold = 1;
+    drop_pct = 100;
+    drop_delay_min = 300;
+    drop_delay_max = 400;
+    hold_commands(5, 2, 2, list);
+    wait_all_fetched(list, 3000);
+    t1 = submit_tmf(5, 2, TMF_ABORT_TASK_SET, 0);
+    ring_iq(5);
+    wait_state(t1, ST_FETCHED, 3000, "CX4 T1");
+    t2 = submit_tmf(4, 3, TMF_LUN_RESET, 0);
+    t3 = submit_tmf(4, 3, TMF_ABORT_TASK_SET, 0);
+    d = submit_command(4, 3);
+    ring_iq(4);
+    wait_state(t3, ST_RESPONDED, 5000, "CX4 T3");
+    drop_delay_min = 1;
+    drop_delay_max = 60;
+    ftl_hold = 0;
+    ftl_release_all(50);
+    wait_idle(3000, "CX4");
+    x = '{d};
+    expect_aborted(x, 0, "CX4 command behind T3");
+
+    // CX5: a marked task completed before the FTL takes the abort-start
+    list.delete();
+    ftl_hold = 1;
+    drop_pct = 0;
+    committed_pct = 100;
+    hold_commands(5, 4, 1, list);
+    wait_all_fetched(list, 3000);
+    desc_ready_pct = 0;
+    t1 = submit_tmf(5, 4, TMF_ABORT_TASK_SET, 0);
+    ring_iq(5);
+    wait_cycles(500);
+    ftl_release_all(1);
+    wait_state(list[0], ST_COMPLETED, 500, "CX5 completion");
+    wait_cycles(20);
+    desc_ready_pct = 100;
+    wait_state(t1, ST_RESPONDED, 3000, "CX5 TMF");
+    ftl_hold = 0;
+    committed_pct = 30;
+    wait_idle(3000, "CX5");
+    expect_aborted(list, 1, "CX5 marked before its completion");
+    if (ius[t1].resp_with != 1 || ius[t1].resp_without != 0)
+      fail($sformatf("CX5: TMF counts %0d and %0d, expected 0 and 1", ius[t1].resp_without, ius[t1].resp_with));
+    drop_pct = 100;
+
+    // CX8: the FTL returns a dropped task only after the abort-end; the
+    // bench's FTL follows the rule and the scan marks the task
+    list.delete();
+    ftl_hold = 1;
+    hold_commands(5, 6, 3, list);
+    wait_all_fetched(list, 3000);
+    run_tmf(3, 6, TMF_LUN_RESET, 0, t1);
+    ftl_hold = 0;
+    ftl_release_all(50);
+    wait_idle(3000, "CX8");
+    expect_aborted(list, 1, "CX8 dropped task");
+  endtask
+
+  // Everything random
+  task automatic test_random();
+    int pairs;
+    arready_pct = urange(30, 100);
+    awready_pct = urange(30, 100);
+    wready_pct = urange(30, 100);
+    rlat_max = urange(3, 40);
+    blat_max = urange(3, 40);
+    desc_ready_pct = urange(30, 100);
+    cpl_delay_max = urange(30, 800);
+    drop_pct = urange(0, 100);
+    scan_cpl_pct = urange(0, 100);
+    irq_ready_pct = urange(20, 100);
+    db_gap_pct = urange(0, 60);
+    consume_pct = urange(5, 100);
+    pairs = urange(3, 12);
+    for (int q = 0; q < pairs; q++) begin
+      int qq;
+      int ie;
+      int oe;
+      qq = urange(0, 63);
+      while (iq[qq].enabled)
+        qq = (qq + 1) % 64;
+      ie = 16 * urange(1, 8);
+      oe = 16 * urange(1, 8);
+      setup_pair(qq, urange((64 + ie - 1) / ie + 1, 40), ie, 16 * urange(0, 255),
+                 urange(ceil_div(64, oe) + 1, 40), oe, 16 * urange(0, 255),
+                 urange(0, 6), urange(0, 1) * urange(1, 500), urange(0, 1));
+      traffic_queues.push_back(qq);
+    end
+    cfg_sync();
+    traffic_period = urange(8, 20);
+    tmf_pct = urange(0, 15);
+    unknown_pct = urange(0, 3);
+    lun_high = urange(0, 31);
+    traffic_on = 1;
+    wait_cycles(6000);
+    traffic_on = 0;
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int unsigned seed;
+    realtime     watchdog_ns;
+    rst_n = 1'b1;
+    pcie_rst_n = 1'b1;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    seed_random(seed);
+    for (int e = 0; e < 32; e++)
+      entry_owner[e] = -1;
+    $display("test %s, seed %0d", test_name, seed);
+
+    // Random start state: inputs move before the first reset
+    if (test_name == "reset") begin
+      junk_inputs = 1;
+      #(30.0);
+      junk_inputs = 0;
+    end
+    #(1.3);
+    reset_both();
+    wait_cycles(30);
+
+    case (test_name)
+      "workload":  test_workload();
+      "latency":   test_latency();
+      "tmf":       test_tmf();
+      "rings":     test_rings();
+      "oqfull":    test_oqfull();
+      "config":    test_config();
+      "ecc":       test_ecc();
+      "reset":     test_reset();
+      "fullbanks": test_fullbanks();
+      "errors":    test_errors();
+      "random":    test_random();
+      "cases":     test_cases();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  // Watchdog
+  initial begin
+    #(400_000.0);
+    fail($sformatf("watchdog: test %s still running", test_name));
+    report_pending();
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
