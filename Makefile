@@ -26,7 +26,7 @@ all: final
 # ----------------------------------------------------------------------------
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -f rtl/files.f --top-module pqi_engine
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -f rtl/files.f rtl/models/*.sv --top-module pqi_engine
 
 # The testbench as the sign-off command runs it
 bench:

@@ -280,6 +280,7 @@ module queue_fetch
   // Entries, one IU each, owning staging rows 2e and 2e + 1
   logic [ENTRIES-1:0]  entry_described;
   logic [ENTRIES-1:0]  entry_complete;
+  logic [ENTRIES-1:0]  entry_waiting;
   logic [ENTRIES-1:0]  entry_error;
   logic [QUEUE_W-1:0]  entry_queue [ENTRIES];
   logic [7:0]          entry_masks [ENTRIES];
@@ -884,6 +885,11 @@ module queue_fetch
   assign flush     = last_beat & ~row_written & ~pending_valid & ~both;
   assign row_write = pending_valid | both | flush;
 
+  // With every entry in use the data pointer reaches an entry that is
+  // complete but not yet presented. It waits there until the entry is freed
+  // and described again, so the old description never takes the new data.
+  assign entry_waiting     = entry_described & ~entry_complete;
+
   assign data_pointer_next = next_entry(data_pointer);
   assign load_next         = beat & last_beat;
   assign load_current      = (beat & last_beat) | ~current_valid;
@@ -907,7 +913,7 @@ module queue_fetch
       if (beat & last_beat)
         data_pointer <= data_pointer_next;
       if (load_current)
-        current_valid <= load_next ? entry_described[data_pointer_next] : entry_described[data_pointer];
+        current_valid <= load_next ? entry_waiting[data_pointer_next] : entry_waiting[data_pointer];
 
       if (beat) begin
         pending_valid <= ~last_beat & (pending_valid ^ ~both);
