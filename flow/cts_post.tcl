@@ -10,25 +10,40 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each SRAM takes the leaf net of the nearest ungated register of its clock
+# Each SRAM takes the leaf net whose buffer stands nearest its clock pin,
+# among the nets of ungated registers of its clock. Taking the nearest
+# register instead left the pins up to 90 ps late, behind long leaf wires.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 set leaves {}
+set seen {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
   lassign [clock_source $net] source gated
-  if {$source eq "" || $gated} continue
-  lappend leaves [list {*}[centre $inst] $source $net]
+  set driver [leaf_driver $net]
+  if {$source eq "" || $gated || $driver eq ""} continue
+  lappend leaves [list {*}[centre $driver] $source $net]
 }
 
 foreach entry $::sram_clock_pins {
   lassign $entry sram root
   set source [lindex [clock_source $root] 0]
-  lassign [centre $sram] sram_x sram_y
+  set pin [[$sram findITerm clk] getBBox]
+  set sram_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+  set sram_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -51,6 +66,98 @@ puts "cts: [llength $::sram_clock_pins] SRAM clock pins on the register tree"
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers onto leaves near the mean
+# ----------------------------------------------------------------------------
+
+# Sign-off wants every register on a port path within 30 ps of the mean
+# clock arrival of those registers. The tree builder balances all sinks
+# alike, so a port register that arrives more than 12 ps off the mean moves
+# to the nearest leaf net whose own registers arrive within 6 ps of it.
+set port_band     12.0
+set leaf_band      6.0
+set leaf_radius   25.0
+set leaf_bin      10.0
+set dbu [$block getDbUnitsPerMicron]
+
+set port_inputs  [get_ports -filter "direction == input" {axi_* sb_* ftl_* pt_in_*}]
+set port_outputs [get_ports -filter "direction == output" {axi_* sb_* ftl_* pt_out_*}]
+set port_insts {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+                    [get_fanin -to $port_outputs -startpoints_only -flat]] {
+  if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL"} continue
+  dict set port_insts $inst 1
+}
+
+proc clock_arrival {inst} {
+  get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise
+}
+
+set sinks {}
+set port_sum 0.0
+set port_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  lassign [clock_source $net] source gated
+  if {$source ne "clk" || $gated} continue
+  set arrival [clock_arrival $inst]
+  if {![string is double -strict $arrival]} continue
+  lassign [centre $inst] x y
+  lappend sinks [list $inst $net $x $y $arrival]
+  if {[dict exists $port_insts $inst]} {
+    set port_sum [expr {$port_sum + $arrival}]
+    incr port_count
+  }
+}
+set port_mean [expr {$port_count ? $port_sum / $port_count : 0.0}]
+
+# Leaf nets whose registers arrive near the mean, binned by place
+array set leaf_bins {}
+foreach sink $sinks {
+  lassign $sink inst net x y arrival
+  if {abs($arrival - $port_mean) > $leaf_band} continue
+  set bin "[expr {int($x / $dbu / $leaf_bin)}],[expr {int($y / $dbu / $leaf_bin)}]"
+  lappend leaf_bins($bin) [list $net $x $y]
+}
+
+set moved 0
+set stranded 0
+set reach [expr {int(ceil($leaf_radius / $leaf_bin))}]
+foreach sink $sinks {
+  lassign $sink inst net x y arrival
+  if {![dict exists $port_insts $inst] || abs($arrival - $port_mean) <= $port_band} continue
+  set column [expr {int($x / $dbu / $leaf_bin)}]
+  set row    [expr {int($y / $dbu / $leaf_bin)}]
+  set best ""
+  set best_distance [expr {$leaf_radius * $dbu}]
+  for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
+    for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
+      if {![info exists leaf_bins($i,$j)]} continue
+      foreach leaf $leaf_bins($i,$j) {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf_net ne $net && $distance < $best_distance} {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    incr stranded
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved
+}
+puts [format "cts: %d port registers, mean arrival %.1f ps; %d moved to leaves near the mean, %d without one" \
+  $port_count $port_mean $moved $stranded]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -131,10 +131,14 @@ set west_banks [expr {($banks + 1) / 2}]
 set west_pairs [pairs_of [lrange $bodies 0 [expr {$west_banks - 1}]]]
 set east_pairs [pairs_of [lrange $bodies $west_banks end]]
 
+# A bank without a partner has a channel of its own on its west, which its
+# pins face.
 proc put_group {pairs x y {top 0}} {
+  global channel
   foreach pair $pairs {
     lassign $pair west east
     if {$west eq $east} {
+      set x [expr {$x + $channel}]
       put_macro $west $x [expr {$top ? $y - [height_of $west] : $y}] R0
       set x [expr {$x + [width_of $west]}]
     } else {
@@ -145,10 +149,11 @@ proc put_group {pairs x y {top 0}} {
 }
 
 proc group_width {pairs} {
+  global channel
   set width 0
   foreach pair $pairs {
     lassign $pair west east
-    set width [expr {$width + ($west eq $east ? [width_of $west] : [pair_width $west $east])}]
+    set width [expr {$width + ($west eq $east ? $channel + [width_of $west] : [pair_width $west $east])}]
   }
   return $width
 }
@@ -176,8 +181,19 @@ set north_west_end $x
 set x [put_pair $iq_context $iu_low $x $core_uy 1]
 set north_east_end [put_pair $iu_high $oq_context $x $core_uy 1]
 
-# Each key pair stands over its body pair where the row leaves room, packed
-# outward from the centre.
+# Each key pair stands one channel above its body pair, not on the north
+# edge, so that the bank's key and body reads stay short. Where the north
+# row leaves no room the pairs are packed outward from the centre.
+set body_top $core_ly
+foreach body $bodies {
+  set body_top [expr {max($body_top, [[$body getBBox] yMax] / double($dbu))}]
+}
+set key_y [expr {$body_top + $channel}]
+set key_height [height_of [lindex $keys 0]]
+if {$key_y + $key_height + 15.0 + $halo > $core_uy} {
+  error "floorplan: no rows of 15 um left above the keys at y [format %.2f $key_y]"
+}
+
 proc body_centre {pair} {
   set box_west [[lindex $pair 0] getBBox]
   set box_east [[lindex $pair 1] getBBox]
@@ -190,10 +206,10 @@ foreach pair [lreverse $west_pairs] {
   lassign $pair west east
   set key_west [lindex $keys [bank_index $west]]
   set key_east [lindex $keys [bank_index $east]]
-  set width [expr {$west eq $east ? [width_of $key_west] : [pair_width $key_west $key_east]}]
+  set width [group_width [list [list $key_west $key_east]]]
   set x [expr {min($limit, [body_centre $pair] + $width / 2.0) - $width}]
   set x [expr {max($x, $core_lx)}]
-  put_group [list [list $key_west $key_east]] $x $core_uy 1
+  put_group [list [list $key_west $key_east]] $x $key_y
   set limit $x
 }
 
@@ -202,11 +218,20 @@ foreach pair $east_pairs {
   lassign $pair west east
   set key_west [lindex $keys [bank_index $west]]
   set key_east [lindex $keys [bank_index $east]]
-  set width [expr {$west eq $east ? [width_of $key_west] : [pair_width $key_west $key_east]}]
+  set width [group_width [list [list $key_west $key_east]]]
   set x [expr {max($limit, [body_centre $pair] - $width / 2.0)}]
   set x [expr {min($x, $core_ux - $width)}]
-  put_group [list [list $key_west $key_east]] $x $core_uy 1
+  put_group [list [list $key_west $key_east]] $x $key_y
   set limit [expr {$x + $width}]
+}
+
+# Distance from each key to the nearest edge of its body
+foreach key $keys body $bodies {
+  set key_box  [$key getBBox]
+  set body_box [$body getBBox]
+  set dx [expr {max(0, max([$key_box xMin] - [$body_box xMax], [$body_box xMin] - [$key_box xMax]))}]
+  set dy [expr {max(0, max([$key_box yMin] - [$body_box yMax], [$body_box yMin] - [$key_box yMax]))}]
+  puts [format "floorplan: bank %d key %.1f um from its body" [bank_index $key] [expr {hypot($dx, $dy) / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -280,6 +305,7 @@ foreach inst $placed {
 }
 block_gaps $south_row $core_ly $south_top
 block_gaps $north_row $north_bottom $core_uy
+block_gaps $keys $key_y [expr {$key_y + $key_height}]
 
 # ----------------------------------------------------------------------------
 # Pass-through regions

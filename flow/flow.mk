@@ -19,7 +19,7 @@ SRAM_MACROS     = fakeram7_256x34 fakeram_256x128 fakeram7_64x256 fakeram_256x64
 # DFFHQx4, which has no scan twin.
 FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: synth floorplan place cts route final early picture check-floorplan check-floorplan-negative
+.PHONY: synth floorplan place cts route final ir-drop early picture check-floorplan check-floorplan-negative
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -76,6 +76,20 @@ $(FLOW_BUILD)/place.def: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.odb
 	DEF_INPUT=$< DEF_OUTPUT=$@ $(call layout_script,flow/write_def.tcl,$(FLOW_BUILD)/final_def.log)
+
+# ----------------------------------------------------------------------------
+# Static drop at the bumps
+# ----------------------------------------------------------------------------
+
+# The stock final report feeds the grid by its own bump model; this run
+# feeds it at the sign-off configuration's bump points instead.
+IR_STAGE ?= 6_final
+IR_OUT    = $(FLOW_BUILD)/ir_$(IR_STAGE)
+
+ir-drop:
+	IR_STAGE=$(IR_STAGE) IR_OUT=$(CURDIR)/$(IR_OUT) IR_PDN=$(IR_PDN) IR_ACTIVITY=$(IR_ACTIVITY) \
+	  $(LAYOUT_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl > $(IR_OUT).log 2>&1
+	grep -E '^ir:|^Net|Total power|Worstcase IR|Percentage' $(IR_OUT).log
 
 # ----------------------------------------------------------------------------
 # Early sign-off, picture and floorplan check

@@ -83,6 +83,24 @@ proc output_net {inst} {
   return $net
 }
 
+proc drop_tie {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
 set index 0
 foreach chain $chains {
   if {![llength $chain]} { error "scan: chain $index is empty" }
@@ -98,20 +116,27 @@ foreach chain $chains {
     set net [output_net $inst]
   }
 
-  # The RTL ties the scan outputs low; the tie cell goes with its net
+  # The RTL ties the scan outputs low, through buffers on one tie cell. A
+  # driver goes with its net once nothing else hangs on it.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
+  drop_tie $tied
+
+  # Each chain leaves through an AND with scan_en, so that scan_out is low
+  # in functional mode as in the RTL, and never X from a data register that
+  # has no reset.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  $gate setLocation {*}[[lindex $chain end] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out\[$index\]"]
+  if {$gated eq "NULL"} {
+    set gated [odb::dbNet_create $block "scan_out_gate_${index}_y"]
   }
-  $scan_out connect $net
+  [$gate findITerm Y] connect $gated
+  $scan_out connect $gated
 
   puts "scan: chain $index has [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index

@@ -89,8 +89,10 @@ if {$poster_count} {
 # ----------------------------------------------------------------------------
 
 # Each cluster takes the recipe's cells in turn until it holds its share of
-# 3% of the cell area.
-set cluster_area [expr {0.03 * $cell_area / [llength $places]}]
+# 3.3% of the cell area. Repair after the tree adds some 6% of cells, so a
+# bare 3% here ends below 3% of the final cell area.
+set spare_share 0.033
+set cluster_area [expr {$spare_share * $cell_area / [llength $places]}]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set clock_net  [[$block findBTerm clk] getNet]
 set spare_area 0.0

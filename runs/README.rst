@@ -27,6 +27,9 @@ layout_002 final   final         0.3      0         3.1      none            0  
 layout_003 place   placement     -115.9   -1646     -6.3     n/a             n/a    24603
 layout_003 cts     clock tree    2.5      0         15.0     n/a             n/a    25568
 layout_003 final   final         18.4     0         11.5     none            0      25964
+layout_004 place   placement     -76.9    -832      -6.3     n/a             n/a    17456
+layout_004 cts     clock tree    2.2      0         15.0     n/a             n/a    17921
+layout_004 final   final         -174.6   -5692     8.3      none            0      18346
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -41,3 +44,7 @@ layout_003 final   final         18.4     0         11.5     none            0  
 
 ``layout_003.rst``
     The same flow on the RTL after changes to the response poster.
+
+``layout_004.rst``
+    Six banks, a grid fed at the bumps, keys beside their bodies, gated
+    scan outputs and balanced port clocks. Setup and the drop still fail.

@@ -4,7 +4,8 @@
 # ============================================================================
 """Prints [power] sources for the sign-off configuration: one VDD and one VSS
 point in each 50 um cell of the bump array, each on the nearest M9 strap of
-its net. VSS bumps sit 25 um east of the VDD bumps."""
+its net. VSS bumps sit 25 um east of the VDD bumps, and the array is centred
+on the die, so that no edge lies more than half a pitch from a bump row."""
 
 import re
 import sys
@@ -21,6 +22,12 @@ def straps(text, net, units):
     return sorted(found)
 
 
+def centred(low, high, pitch):
+    """First place and count of an array of the pitch centred on a span."""
+    count = int((high - low) // pitch) + 1
+    return low + ((high - low) - (count - 1) * pitch) / 2, count
+
+
 def main():
     text = open(sys.argv[1]).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -28,17 +35,17 @@ def main():
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     low_x, low_y, high_x, high_y = (int(value) / units for value in die.groups())
 
-    for net, offset in (("VDD", 0.0), ("VSS", PITCH / 2)):
+    first_x, columns = centred(low_x, high_x, PITCH / 2)
+    first_y, rows = centred(low_y, high_y, PITCH)
+    for net, column in (("VDD", 0), ("VSS", 1)):
         lines = straps(special, net, units)
         points = []
-        y = low_y + PITCH / 2
-        while y < high_y:
-            x = low_x + PITCH / 4 + offset
-            while x < high_x:
+        for row in range(rows):
+            y = first_y + row * PITCH
+            for index in range(column, columns, 2):
+                x = first_x + index * PITCH / 2
                 nearest = min(lines, key=lambda strap: abs(strap - x))
                 points.append(f'["M9", {nearest:.3f}, {y:.3f}]')
-                x += PITCH
-            y += PITCH
         print(f"sources.{net} = [")
         for point in points:
             print(f"  {point},")

@@ -230,7 +230,30 @@ proc scan_loads {net} {
   return $found
 }
 
-# Whether the net reaches the port through buffers and inverters
+# Whether an input port drives the net, true, through buffers and pairs of
+# inverters
+proc driven_by {net port} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return [expr {!$inverted}] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set next [[$inst findITerm A] getNet]
+        if {[string match *INV* $master]} { set inverted [expr {!$inverted}] }
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# Whether the net reaches the port through buffers, inverters and the
+# AND with scan_en that gates each scan output
 proc reaches_port {net port} {
   set queue [list $net]
   set seen {}
@@ -243,8 +266,13 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
         lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match AND2x* $master] && $pin in {A B}} {
+        set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+        if {[driven_by [$other getNet] scan_en]} { lappend queue [[$inst findITerm Y] getNet] }
       }
     }
   }

@@ -89,80 +89,69 @@ reason = "FIFO entries, read only once the synchronised write pointer shows them
 # Power
 # ----------------------------------------------------------------------------
 
-# One VDD and one VSS bump in each 50 um cell of the bump array, each fed
-# on the M9 strap of its rail nearest the bump. Made by
-# scripts/bump_sources.py from the placed DEF; the die is 417.13 x 210.56 um.
+# One VDD and one VSS bump in each 50 um cell of the bump array, the array
+# centred on the die, each fed on the M9 strap of its rail nearest the bump.
+# Made by scripts/bump_sources.py from the placed DEF; the die is
+# 340.38 x 172.19 um.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 8.652, 25.000],
-  ["M9", 51.852, 25.000],
-  ["M9", 116.652, 25.000],
-  ["M9", 159.852, 25.000],
-  ["M9", 203.052, 25.000],
-  ["M9", 267.852, 25.000],
-  ["M9", 311.052, 25.000],
-  ["M9", 354.252, 25.000],
-  ["M9", 397.452, 25.000],
-  ["M9", 8.652, 75.000],
-  ["M9", 51.852, 75.000],
-  ["M9", 116.652, 75.000],
-  ["M9", 159.852, 75.000],
-  ["M9", 203.052, 75.000],
-  ["M9", 267.852, 75.000],
-  ["M9", 311.052, 75.000],
-  ["M9", 354.252, 75.000],
-  ["M9", 397.452, 75.000],
-  ["M9", 8.652, 125.000],
-  ["M9", 51.852, 125.000],
-  ["M9", 116.652, 125.000],
-  ["M9", 159.852, 125.000],
-  ["M9", 203.052, 125.000],
-  ["M9", 267.852, 125.000],
-  ["M9", 311.052, 125.000],
-  ["M9", 354.252, 125.000],
-  ["M9", 397.452, 125.000],
-  ["M9", 8.652, 175.000],
-  ["M9", 51.852, 175.000],
-  ["M9", 116.652, 175.000],
-  ["M9", 159.852, 175.000],
-  ["M9", 203.052, 175.000],
-  ["M9", 267.852, 175.000],
-  ["M9", 311.052, 175.000],
-  ["M9", 354.252, 175.000],
-  ["M9", 397.452, 175.000],
+  ["M9", 6.852, 11.096],
+  ["M9", 57.252, 11.096],
+  ["M9", 107.652, 11.096],
+  ["M9", 158.052, 11.096],
+  ["M9", 208.452, 11.096],
+  ["M9", 258.852, 11.096],
+  ["M9", 309.252, 11.096],
+  ["M9", 6.852, 61.096],
+  ["M9", 57.252, 61.096],
+  ["M9", 107.652, 61.096],
+  ["M9", 158.052, 61.096],
+  ["M9", 208.452, 61.096],
+  ["M9", 258.852, 61.096],
+  ["M9", 309.252, 61.096],
+  ["M9", 6.852, 111.096],
+  ["M9", 57.252, 111.096],
+  ["M9", 107.652, 111.096],
+  ["M9", 158.052, 111.096],
+  ["M9", 208.452, 111.096],
+  ["M9", 258.852, 111.096],
+  ["M9", 309.252, 111.096],
+  ["M9", 6.852, 161.096],
+  ["M9", 57.252, 161.096],
+  ["M9", 107.652, 161.096],
+  ["M9", 158.052, 161.096],
+  ["M9", 208.452, 161.096],
+  ["M9", 258.852, 161.096],
+  ["M9", 309.252, 161.096],
 ]
 sources.VSS = [
-  ["M9", 27.652, 25.000],
-  ["M9", 92.452, 25.000],
-  ["M9", 135.652, 25.000],
-  ["M9", 178.852, 25.000],
-  ["M9", 243.652, 25.000],
-  ["M9", 286.852, 25.000],
-  ["M9", 330.052, 25.000],
-  ["M9", 394.852, 25.000],
-  ["M9", 27.652, 75.000],
-  ["M9", 92.452, 75.000],
-  ["M9", 135.652, 75.000],
-  ["M9", 178.852, 75.000],
-  ["M9", 243.652, 75.000],
-  ["M9", 286.852, 75.000],
-  ["M9", 330.052, 75.000],
-  ["M9", 394.852, 75.000],
-  ["M9", 27.652, 125.000],
-  ["M9", 92.452, 125.000],
-  ["M9", 135.652, 125.000],
-  ["M9", 178.852, 125.000],
-  ["M9", 243.652, 125.000],
-  ["M9", 286.852, 125.000],
-  ["M9", 330.052, 125.000],
-  ["M9", 394.852, 125.000],
-  ["M9", 27.652, 175.000],
-  ["M9", 92.452, 175.000],
-  ["M9", 135.652, 175.000],
-  ["M9", 178.852, 175.000],
-  ["M9", 243.652, 175.000],
-  ["M9", 286.852, 175.000],
-  ["M9", 330.052, 175.000],
-  ["M9", 394.852, 175.000],
+  ["M9", 32.052, 11.096],
+  ["M9", 82.452, 11.096],
+  ["M9", 132.852, 11.096],
+  ["M9", 183.252, 11.096],
+  ["M9", 233.652, 11.096],
+  ["M9", 284.052, 11.096],
+  ["M9", 334.452, 11.096],
+  ["M9", 32.052, 61.096],
+  ["M9", 82.452, 61.096],
+  ["M9", 132.852, 61.096],
+  ["M9", 183.252, 61.096],
+  ["M9", 233.652, 61.096],
+  ["M9", 284.052, 61.096],
+  ["M9", 334.452, 61.096],
+  ["M9", 32.052, 111.096],
+  ["M9", 82.452, 111.096],
+  ["M9", 132.852, 111.096],
+  ["M9", 183.252, 111.096],
+  ["M9", 233.652, 111.096],
+  ["M9", 284.052, 111.096],
+  ["M9", 334.452, 111.096],
+  ["M9", 32.052, 161.096],
+  ["M9", 82.452, 161.096],
+  ["M9", 132.852, 161.096],
+  ["M9", 183.252, 161.096],
+  ["M9", 233.652, 161.096],
+  ["M9", 284.052, 161.096],
+  ["M9", 334.452, 161.096],
 ]
