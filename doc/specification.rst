@@ -363,3 +363,80 @@ ASAP7 scan flops have no asynchronous reset. Each reset is also synchronised
 into the other domain and holds that side of both crossing FIFOs in reset.
 The behaviour and minimum length of each reset are given in the interface
 specification, section 8.
+
+7. Floorplan
+============
+
+The outline is a 2:1 rectangle, long west to east, sized for 60% utilisation
+of cells and macros over the core at the first placement. At BANKS = 6 the
+synthesized cells (scan flops included) take about 14,200 um2 and the 19 SRAMs
+17,700 um2, so the core is about 336 x 168 um and the die 340.38 x 172.19 um.
+
+The regions of the floorplan are listed below.
+
+================== ============================================================
+Region             Contents
+================== ============================================================
+South row          Body SRAMs in mirrored pairs with their pins facing a shared
+                   channel, banks 0 to 2 west and 3 to 5 east of the centre;
+                   response staging and the TMF table at the centre beside the
+                   FTL pins
+Key row            Key SRAMs one channel above their bodies (19 um edge to
+                   edge)
+North row          IQ and OQ context SRAMs and the IU staging pair at the
+                   centre under the AXI pins
+Middle band        Bank state, read registers, crossbar, allocator, parser,
+                   scan control, poster and the pass-through stages
+Pass-through       Pins in the middle third of the west and east edges; stage 1
+                   at about one third and stage 2 at about two thirds of the
+                   width
+================== ============================================================
+
+Every channel leaves rows of at least 15 um after halos, so that taps land.
+Spare-cell clusters of gates, AO and OA cells and scan flops are placed after
+global placement so that every placed flop lies within 25 um of one, and two
+clusters stand beside the poster's status and space-check logic.
+
+8. Power and clock
+==================
+
+Signals use M1 to M7. The grid has M1 and M2 followpin rails, M5 straps every
+2.7 um, M6 and M7 straps, and an M8 and M9 mesh of 1.8 um straps on a 5.6 um
+pitch. Via arrays between M6 and M7 and between M8 and M9 use the cut pitches
+that the ASAP7 deck needs. Sign-off feeds each rail at one point per bump, on
+a 50 um pitch centred on the die, as the integration notes state.
+
+The SRAM powers are 2 mW for each 256x128 and 64x256 macro and 1 mW for each
+smaller macro, 29 mW in all at BANKS = 6.
+
+The ``clk`` tree is built with a skew bound of 30 ps and clock wires
+estimated on M5. After the tree, each SRAM clock pin hangs on the nearest leaf
+buffer of the register tree, and port registers whose arrival lies far from
+the mean move to a nearby leaf, so that port budgets, which count from the
+mean arrival, hold. ``pcie_clk`` has its own small tree in the north.
+
+9. Budgets
+==========
+
+At SS, 0.63 V, 100 C one ``clk`` period of 833 ps, less 25 ps of uncertainty
+and 5% OCV on the data path, leaves about 700 ps for clock-to-output, logic,
+wire and setup. An SRAM read leaves about 460 ps after the macro's derated
+clock-to-output of 240 ps (218 ps plus the 10% derate of the typical-only
+view), so every read is registered beside its macro before any logic.
+
+The port budgets leave the time below to the block's own port paths, each of
+which is one wire and one flop.
+
+=================== ========= ============== ================================
+Interface           Period    Outside budget Inside the block
+=================== ========= ============== ================================
+AXI4                833 ps    330 ps         503 ps
+Sideband            1,000 ps  400 ps         600 ps
+FTL links           833 ps    450 ps         383 ps
+Pass-through        833 ps    375 ps         458 ps
+Scan, shift mode    10 ns     4 ns           6 ns
+=================== ========= ============== ================================
+
+Hold is met at SS and FF with 8 ps of uncertainty. The fakeram inputs need
+about 50 ps of hold, which the hold repair covers with delay cells at the
+SRAM pins. SLVT cells are at most 32% of the cells.

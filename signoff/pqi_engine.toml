@@ -8,10 +8,14 @@ design  = "design.json"
 # ASAP7 at 90,000 cells runs near the tools' time limits
 patience = 3
 
+# The layout's folder; a saved copy of a run is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/pqi_engine.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/orfs/results/asap7/pqi_engine/base/6_final.gds"
+synth = "$layout/synth/pqi_engine.v"
+def   = "$layout/final.def"
+gds   = "$layout/orfs/results/asap7/pqi_engine/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
