@@ -662,8 +662,12 @@ module resp_poster
     if (wb_taken) begin
       context_wdata[CTX_NEXT_ADDRESS +: 60] = next_address;
     end else begin
-      if (op_word != 2'd3)
-        context_wdata[op_word*64 +: 64] = op_data;
+      // Word 3 is skipped. Constant slices are used because a variable slice
+      // on the left becomes a negative-offset shift in the netlist, which
+      // the simulator reads as zero.
+      for (int word = 0; word < 3; word++)
+        if (op_word == 2'(word))
+          context_wdata[word*64 +: 64] = op_data;
       if (op_word == 2'd2)
         context_wdata[CTX_NEXT_ADDRESS +: 60] = queue_context[CTX_BASE + 4 +: 60];
     end
