@@ -33,7 +33,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,mutants --out build/signoff/mutants
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -3,10 +3,13 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+
+# The stage may come as a name or as a path into the results folder
+set stage [file tail $::env(REPORT_STAGE)]
+load_design $stage.odb $stage.sdc
 
 # Extracted parasitics where the stage has them
-set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {

@@ -30,6 +30,9 @@ layout_003 final   final         18.4     0         11.5     none            0  
 layout_004 place   placement     -76.9    -832      -6.3     n/a             n/a    17456
 layout_004 cts     clock tree    2.2      0         15.0     n/a             n/a    17921
 layout_004 final   final         -174.6   -5692     8.3      none            0      18346
+layout_005 place   placement     -143.7   -3560     -6.3     n/a             n/a    17558
+layout_005 cts     clock tree    -105.8   -285      2.4      n/a             n/a    18107
+layout_005 final   final         -145.3   -13791    -5.4     none            0      18502
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -48,3 +51,7 @@ layout_004 final   final         -174.6   -5692     8.3      none            0  
 ``layout_004.rst``
     Six banks, a grid fed at the bumps, keys beside their bodies, gated
     scan outputs and balanced port clocks. Setup and the drop still fail.
+
+``layout_005.rst``
+    Bank read registers held in regions beside their SRAMs. The read paths
+    pass, and setup now fails on the crossbar's body data. Not kept.

@@ -32,6 +32,7 @@ step tools bash -c 'for tool in signoff verilator openroad klayout; do command -
 
 # Testbench, lock and design
 step bench make bench
+step mutants make mutants
 
 # Flow at full size
 step synth make synth
