@@ -18,16 +18,18 @@ two register stages.
 
 Each figure names the commit and the run that produced it.
 
-Runs: `bench3` is `signoff run --only lock,design,bench` at commit afbc98d.
+Runs: `full004` is a whole `signoff run` of the layout of `layout_004`.
+`bench3` is `signoff run --only lock,design,bench` at commit afbc98d.
 `layout_004` is the flow at commit a5be082 on the RTL as it stood between
 commits bc236a7 and fb81b79 (see `runs/layout_004.rst`); its slacks are the
 flow's own timer with the flow's extraction, not sign-off's.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | -174.6 ps (flow's timer), **missed** | a5be082, layout_004 |
-| Hold at SS and FF | WNS >= 0 | +8.3 ps (flow's timer) | a5be082, layout_004 |
-| Sign-off in both modes | SIGNOFF PASS | not yet run on a current layout | |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | -144.8 ps, 150 endpoints (sign-off), **missed** | a5be082, full004 |
+| Hold at SS and FF | WNS >= 0 | met in both modes (sign-off) | a5be082, full004 |
+| Slew | Liberty limits | 191 pins over at SS, worst 559 ps, **missed** | a5be082, full004 |
+| Sign-off in both modes | SIGNOFF PASS | not signed off: see `runs/signoff_full004.rst` | a5be082, full004 |
 | Command IUs while scans run | one every 8 cycles | 7.95 cycles | afbc98d, bench3 |
 | Response IUs while scans run | one every 8 cycles | 7.74 cycles | afbc98d, bench3 |
 | Completion to response write | at most 7 cycles | 6 cycles | afbc98d, bench3 |
@@ -38,7 +40,7 @@ flow's own timer with the flow's extraction, not sign-off's.
 | SRAM macros | up to 31 | 19 at BANKS = 6 | a5be082, layout_004 |
 | SLVT share of cells | at most 32% | 9.2% | a5be082, layout_004 |
 | Outline | 2:1, 60% at first placement | 340.38 x 172.19 um die, core 2.003:1, 63.3% | a5be082, layout_004 |
-| Static IR drop per rail | at most 3% | 3.60% VDD, 3.30% VSS (flow's estimate at the bumps), **missed** | a5be082, layout_004 |
+| Static IR drop per rail | at most 3% | 2.41% VDD, 2.21% VSS at the bump points (sign-off) | a5be082, full004 |
 | Spare cells | 3% of cell area, flops within 25 um | 3.20%, 22.5 um | a5be082, layout_004 |
 | Router violations | 0 | 0 | a5be082, layout_004 |
 | Metal-only respin | both revisions signed off | not started | |
