@@ -33,6 +33,7 @@ layout_004 final   final         -174.6   -5692     8.3      none            0  
 layout_005 place   placement     -143.7   -3560     -6.3     n/a             n/a    17558
 layout_005 cts     clock tree    -105.8   -285      2.4      n/a             n/a    18107
 layout_005 final   final         -145.3   -13791    -5.4     none            0      18502
+ci_552a14a final   final         -235.3   -7046     9.0      none            0      18430
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -55,3 +56,9 @@ layout_005 final   final         -145.3   -13791    -5.4     none            0  
 ``layout_005.rst``
     Bank read registers held in regions beside their SRAMs. The read paths
     pass, and setup now fails on the crossbar's body data. Not kept.
+
+``ci_552a14a``
+    A dry run of the CI script in a fresh clone of commit 552a14a, on the
+    RTL with the fetch and poster fixes and the layout_004 scripts: 128,228
+    placed cells, SLVT 9.4%, setup -235.3 ps and hold +9.0 ps by the flow's
+    timer, no router violation. No record of its own.
