@@ -51,10 +51,12 @@ SRAMs (layout_005) fixed those paths but moved the miss to the crossbar's
 body gather and was not kept. The slew misses lie on long nets of the same
 region and on pass-through data.
 
-3 Not read
-----------
+3 Later checks
+--------------
 
-The checks drc, clocks, sdc, constrained, exceptions, mutants, goals and
-record had not ended when this record was written, so they are not judged
-here. The early run of the same layout passed sdc, constrained and
-exceptions in both modes.
+The run ended SIGNOFF FAIL after 77 minutes. Of the checks that ended after
+the table above, drc, sdc, constrained, exceptions and goals passed. clocks
+failed on the clock slew at the typical corner (62.6 ps against 60 ps on 4
+of 23,826 pins, worst u_resp_poster.u_coalesce.count[8][6]), mutants on its
+score (24 of 30 caught, 80% against 85%), and record because no
+runs/signoff.csv exists yet. Every miss stands in signoff/pending.

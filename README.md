@@ -29,7 +29,7 @@ flow's own timer with the flow's extraction, not sign-off's.
 | Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | -144.8 ps, 150 endpoints (sign-off), **missed** | a5be082, full004 |
 | Hold at SS and FF | WNS >= 0 | met in both modes (sign-off) | a5be082, full004 |
 | Slew | Liberty limits | 191 pins over at SS, worst 559 ps, **missed** | a5be082, full004 |
-| Sign-off in both modes | SIGNOFF PASS | not signed off: see `runs/signoff_full004.rst` | a5be082, full004 |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass, drc and lvs among them; see `runs/signoff_full004.rst` | a5be082, full004 |
 | Command IUs while scans run | one every 8 cycles | 7.95 cycles | afbc98d, bench3 |
 | Response IUs while scans run | one every 8 cycles | 7.74 cycles | afbc98d, bench3 |
 | Completion to response write | at most 7 cycles | 6 cycles | afbc98d, bench3 |
