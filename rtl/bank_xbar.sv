@@ -59,6 +59,8 @@ module bank_xbar
   input  logic [BANKS-1:0]              bank_lookup_busy,
   input  logic [BANKS-1:0]              bank_lookup_abort,
   input  logic [BANKS-1:0][BODY_W-1:0]  bank_body_word,
+  input  logic [BANKS-1:0][BODY_HAMMING_W-1:0] bank_body_syndrome,
+  input  logic [BANKS-1:0]              bank_body_parity,
   output logic                          bank_scan_start,
   output logic [QUEUE_W-1:0]            bank_scan_queue,
   output logic [REQUEST_W-1:0]          bank_scan_request_id,
@@ -185,19 +187,17 @@ module bank_xbar
   // --------------------------------------------------------------------------
 
   always_comb begin
-    body_word = '0;
-    for (int k = 0; k < BANKS; k++)
-      body_word = body_word | (bank_body_word[k] & {BODY_W{lookup2_select[k]}});
+    body_word     = '0;
+    body_syndrome = '0;
+    body_parity   = 1'b0;
+    for (int k = 0; k < BANKS; k++) begin
+      body_word     = body_word | (bank_body_word[k] & {BODY_W{lookup2_select[k]}});
+      body_syndrome = body_syndrome | (bank_body_syndrome[k] & {BODY_HAMMING_W{lookup2_select[k]}});
+      body_parity   = body_parity | (bank_body_parity[k] & lookup2_select[k]);
+    end
   end
 
   assign body_data = body_word[BODY_DATA_W-1:0];
-
-  always_comb begin
-    for (int j = 0; j < BODY_HAMMING_W; j++)
-      body_syndrome[j] = ^(body_data & BODY_CHECK_MASK[j]) ^ body_word[BODY_DATA_W+j];
-  end
-
-  assign body_parity = ^body_word;
 
   // Every non-zero syndrome names a position of the 128-bit word, so an odd
   // overall parity is always a single error.

@@ -21,6 +21,8 @@ module ctx_bank
   output logic                  lookup_busy,
   output logic                  lookup_abort,
   output logic [BODY_W-1:0]     body_word,
+  output logic [BODY_HAMMING_W-1:0] body_syndrome,
+  output logic                  body_parity,
 
   // Scan
   input  logic                  scan_start,
@@ -318,6 +320,15 @@ module ctx_bank
   always_ff @(posedge clk) begin
     body_word <= body_rdata;
   end
+
+  // The check runs beside the bank, so that only the syndrome and the few
+  // fields that the poster reads cross the die to the gather.
+  always_comb begin
+    for (int j = 0; j < BODY_HAMMING_W; j++)
+      body_syndrome[j] = ^(body_word[BODY_DATA_W-1:0] & BODY_CHECK_MASK[j]) ^ body_word[BODY_DATA_W+j];
+  end
+
+  assign body_parity = ^body_word;
 
   // --------------------------------------------------------------------------
   // Free slot finder

@@ -13,9 +13,11 @@ module pqi_engine
   input  logic         pcie_clk,
   input  logic         pcie_rst_n,
 
-  // Scan
+  // Scan, joined to the chains by the layout flow
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out,
 
   // AXI4 write address
@@ -451,6 +453,8 @@ module pqi_engine
   logic [BANKS-1:0]              bank_lookup_busy;
   logic [BANKS-1:0]              bank_lookup_abort;
   logic [BANKS-1:0][BODY_W-1:0]  bank_body_word;
+  logic [BANKS-1:0][BODY_HAMMING_W-1:0] bank_body_syndrome;
+  logic [BANKS-1:0]              bank_body_parity;
   logic                          bank_scan_start;
   logic [QUEUE_W-1:0]            bank_scan_queue;
   logic [REQUEST_W-1:0]          bank_scan_request_id;
@@ -550,6 +554,8 @@ module pqi_engine
     .bank_lookup_busy       (bank_lookup_busy),
     .bank_lookup_abort      (bank_lookup_abort),
     .bank_body_word         (bank_body_word),
+    .bank_body_syndrome     (bank_body_syndrome),
+    .bank_body_parity       (bank_body_parity),
     .bank_scan_start        (bank_scan_start),
     .bank_scan_queue        (bank_scan_queue),
     .bank_scan_request_id   (bank_scan_request_id),
@@ -580,6 +586,8 @@ module pqi_engine
       .lookup_busy          (bank_lookup_busy[k]),
       .lookup_abort         (bank_lookup_abort[k]),
       .body_word            (bank_body_word[k]),
+      .body_syndrome        (bank_body_syndrome[k]),
+      .body_parity          (bank_body_parity[k]),
       .scan_start           (bank_scan_start),
       .scan_queue           (bank_scan_queue),
       .scan_request_id      (bank_scan_request_id),
