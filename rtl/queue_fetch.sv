@@ -143,6 +143,19 @@ module queue_fetch
     return size_one ? 3'd2 : 3'd1;
   endfunction
 
+  // Index sum with a carry in, in two halves. The upper half is formed for
+  // both carries, so that no carry ripples through all 13 bits at SS.
+  function automatic logic [INDEX_W:0] index_sum(input logic [INDEX_W:0] a, input logic [INDEX_W:0] b,
+                                                 input logic carry);
+    logic [6:0] low;
+    logic [6:0] high_zero;
+    logic [6:0] high_one;
+    low       = {1'b0, a[5:0]} + {1'b0, b[5:0]} + 7'(carry);
+    high_zero = a[INDEX_W:6] + b[INDEX_W:6];
+    high_one  = a[INDEX_W:6] + b[INDEX_W:6] + 7'd1;
+    return {low[6] ? high_one : high_zero, low[5:0]};
+  endfunction
+
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
@@ -210,10 +223,10 @@ module queue_fetch
   logic [INDEX_W:0]    s2_difference;
   logic [INDEX_W-1:0]  s2_ci;
 
-  logic [INDEX_W:0]    ring_size;
+  logic [INDEX_W-1:0]  wrapped;
   logic [3:0]          element_size;
   logic [INDEX_W-1:0]  available;
-  logic [INDEX_W:0]    to_end;
+  logic [INDEX_W-1:0]  to_end_less_one;
 
   logic                s3_valid;
   logic [QUEUE_W-1:0]  s3_queue;
@@ -652,10 +665,11 @@ module queue_fetch
   // Stage 3: available elements, elements to the ring end, element offset
   // --------------------------------------------------------------------------
 
-  assign ring_size    = {1'b0, ctx_last_index} + 1'b1;
+  // PI - CI + last index + 1 on a wrap, and last index - CI to the ring end
+  assign wrapped         = INDEX_W'(index_sum(s2_difference, {1'b0, ctx_last_index}, 1'b1));
+  assign to_end_less_one = INDEX_W'(index_sum({1'b0, ctx_last_index}, ~{1'b0, s2_ci}, 1'b1));
   assign element_size = (ctx_element_size == 4'd0) ? 4'd1 : ctx_element_size;
-  assign available    = s2_difference[INDEX_W] ? INDEX_W'(s2_difference + ring_size) : s2_difference[INDEX_W-1:0];
-  assign to_end       = ring_size - {1'b0, s2_ci};
+  assign available    = s2_difference[INDEX_W] ? wrapped : s2_difference[INDEX_W-1:0];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -671,7 +685,7 @@ module queue_fetch
       s3_entry     <= s2_entry;
       s3_base      <= ctx_base[63:4];
       s3_available <= (|available[INDEX_W-1:3]) ? 3'd7 : available[2:0];
-      s3_to_end    <= (|to_end[INDEX_W:3]) ? 3'd7 : to_end[2:0];
+      s3_to_end    <= ((|to_end_less_one[INDEX_W-1:3]) | (&to_end_less_one[2:0])) ? 3'd7 : to_end_less_one[2:0] + 3'd1;
       s3_offset    <= 16'(s2_ci) * 16'(element_size);
       s3_size      <= element_size[1:0];
       s3_size_class <= {element_size == 4'd1, element_size <= 4'd3};

@@ -394,13 +394,18 @@ module resp_poster
     end
   end
 
-  // Pending choice, one cycle ahead and round-robin
+  // Pending choice, one cycle ahead and round-robin. The choice made in a
+  // start cycle may name the slot that starts, so it is not marked ready;
+  // the engine stays busy in the cycles after a start anyway.
   logic [SLOTS_STAGED-1:0] pending_left;
-  logic [SLOT_BITS-1:0]    pending_last;
+  logic [SLOTS_STAGED-1:0] pending_above;
+  logic [SLOTS_STAGED-1:0] pending_upper;
+  logic [SLOTS_STAGED-1:0] lowest_any;
+  logic [SLOTS_STAGED-1:0] lowest_upper;
+  logic [SLOTS_STAGED-1:0] pending_choice;
   logic                    pending_found;
-  logic                    pending_found_upper;
-  logic [SLOT_BITS-1:0]    pick_any;
-  logic [SLOT_BITS-1:0]    pick_upper;
+  logic [SLOT_BITS-1:0]    choice_slot;
+  logic [QUEUE_W-1:0]      choice_queue;
   logic                    pending_ready;
   logic [QUEUE_W-1:0]      pending_queue;
 
@@ -408,21 +413,27 @@ module resp_poster
     pending_left = slot_pending;
     if (sense_left != 2'd0)
       pending_left[sense_slot] = 1'b0;
-    if (pending_start)
-      pending_left[pending_pick] = 1'b0;
-    pending_found       = 1'b0;
-    pending_found_upper = 1'b0;
-    pick_any            = '0;
-    pick_upper          = '0;
-    for (int s = SLOTS_STAGED - 1; s >= 0; s--) begin
-      if (pending_left[s]) begin
-        pending_found = 1'b1;
-        pick_any      = SLOT_BITS'(s);
-        if (SLOT_BITS'(s) > pending_last) begin
-          pending_found_upper = 1'b1;
-          pick_upper          = SLOT_BITS'(s);
-        end
-      end
+  end
+
+  assign pending_upper = pending_left & pending_above;
+  assign pending_found = |pending_left;
+
+  // Lowest pending slot above the last start, else the lowest of all
+  always_comb begin
+    for (int s = 0; s < SLOTS_STAGED; s++) begin
+      lowest_any[s]   = pending_left[s] & ~|(pending_left & SLOTS_STAGED'((64'd1 << s) - 64'd1));
+      lowest_upper[s] = pending_upper[s] & ~|(pending_upper & SLOTS_STAGED'((64'd1 << s) - 64'd1));
+    end
+  end
+
+  assign pending_choice = (|pending_upper) ? lowest_upper : lowest_any;
+
+  always_comb begin
+    choice_slot  = '0;
+    choice_queue = '0;
+    for (int s = 0; s < SLOTS_STAGED; s++) begin
+      choice_slot  = choice_slot | (SLOT_BITS'(s) & {SLOT_BITS{pending_choice[s]}});
+      choice_queue = choice_queue | (slot_queue[s] & {QUEUE_W{pending_choice[s]}});
     end
   end
 
@@ -430,17 +441,19 @@ module resp_poster
     if (rst) begin
       pending_ready <= 1'b0;
       pending_pick  <= '0;
-      pending_last  <= '0;
+      for (int s = 0; s < SLOTS_STAGED; s++)
+        pending_above[s] <= s > 0;
     end else begin
-      pending_ready <= pending_found;
-      pending_pick  <= pending_found_upper ? pick_upper : pick_any;
+      pending_ready <= pending_found & ~pending_start;
+      pending_pick  <= choice_slot;
       if (pending_start)
-        pending_last <= pending_pick;
+        for (int s = 0; s < SLOTS_STAGED; s++)
+          pending_above[s] <= SLOT_BITS'(s) > pending_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_queue <= slot_queue[pending_found_upper ? pick_upper : pick_any];
+    pending_queue <= choice_queue;
   end
 
   // ==========================================================================
