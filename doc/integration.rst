@@ -87,3 +87,84 @@ completion with the data-committed flag keeps its own status, and normal
 responses keep two outbound elements in reserve. Under revision B every OQ
 must hold at least n + 3 elements, where n is the number of elements of one
 response.
+
+7. Hand-off files
+=================
+
+``make handoff`` takes the views of the final layout from the routed
+database and writes them to ``build/handoff``. The views of each revision are
+kept apart by giving ``FLOW_RESULTS`` and ``HANDOFF`` on the command line. The
+files are listed below.
+
+========================== =====================================================
+File                       Contents
+========================== =====================================================
+``pqi_engine.gds``         Final layout of the flow
+``pqi_engine.def``         Placed and routed design, DEF 5.8
+``pqi_engine.lef``         Abstract of the block (section 7.1)
+``pqi_engine.v``           Final netlist without power pins. Taps, fillers and
+                           decaps appear in the DEF and GDS only.
+``pqi_engine.spef``        Parasitics extracted with the PDK's rules
+``pqi_engine_slow.lib``    Timing view at SS, 0.63 V, 100 C
+``pqi_engine_typical.lib`` Timing view at TT, 0.70 V, 25 C
+``pqi_engine_fast.lib``    Timing view at FF, 0.77 V, 0 C
+``pqi_engine_func.sdc``    Functional mode constraints
+``pqi_engine_shift.sdc``   Scan shift mode constraints
+``spare_cells.csv``        Spare-cell map (section 7.3)
+``MANIFEST.txt``           Size in bytes and SHA-256 of every file above
+========================== =====================================================
+
+The PDK's extraction rules have a single process corner, so the one SPEF
+serves all three timing corners.
+
+7.1 Abstract
+------------
+
+The abstract has the full die as its outline. Signal pins lie on the edges on
+M4 to M7, and VDD and VSS are pins on the M9 straps of the grid. M1 to M7 are
+blocked over the whole die. On M8 only the grid's straps are blocked, which
+leaves the chip room to route between the straps on M8 and M9.
+
+7.2 Timing views
+----------------
+
+Each timing view models the block as one cell, ``pqi_engine``, with setup and
+hold checks on the inputs, clock-to-output arcs on the outputs and the
+insertion delay of each clock tree. A view is written with only its own
+corner's libraries loaded, because with several corners loaded the fast view
+takes the slow clock-to-output and hides hold misses at the top.
+
+The views model functional mode, with ``scan_en`` held low. The constraints
+used for them have no driving cell on the inputs, to avoid counting the
+chip's drivers twice. The arcs carry none of the block's derates, and the chip
+applies its own. The following ports have no arcs: ``scan_en`` and
+``scan_out``, the constant AXI address and ID bits, and the AXI response
+inputs that the block does not read. Scan shift has no timing view. The chip
+times shift paths through the block from the netlist and SPEF.
+
+7.3 Spare-cell map
+------------------
+
+The spare cells stand in clusters near the flops, as the specification
+describes in section 7. Each cluster has its own tie-low cell, and every
+input of a spare gate or flop is tied to it, except the flops' clock pins,
+which hang on a leaf of the clock tree. The map has one row for
+each spare cell and tie cell, with the columns given below.
+
+================ ============================================================
+Column           Contents
+================ ============================================================
+instance         Instance name, ``spare_<cluster>_<index>`` or
+                 ``spare_<cluster>_tie``
+cell             Library cell
+x_um, y_um       Lower left corner of the cell, in um
+orientation      Orientation as in the DEF
+cluster          Cluster number
+tied_low         Input pins driven by a tie-low cell
+tied_high        Input pins driven by a tie-high cell
+other_inputs     Other input pins, as pin=net
+output_net       Net that the output drives, empty while the cell is free
+================ ============================================================
+
+The area share of the spares is taken over all standard cells, spares
+included, with taps, fillers and decaps left out.
