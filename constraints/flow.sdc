@@ -10,5 +10,10 @@ unset_case_analysis [get_ports scan_en]
 
 # The scan enable only switches in shift mode, where its budget is 6 ns of
 # the 10 ns period. Its tree to every scan flop is bounded to two functional
-# periods here rather than timed as a functional input.
-set_max_delay 1666 -from [get_ports scan_en]
+# periods here, from the pin and without the clock latency, rather than
+# timed as a functional input.
+set_max_delay 1666 -ignore_clock_latency -from [get_ports scan_en]
+
+# The library sets no slew limit on ports. Repair gets the cells' 320 ps on
+# the outputs, which otherwise leave long wires to the pins unbuffered.
+set_max_transition 320 [all_outputs]

@@ -78,7 +78,10 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/spares.tcl
 export PRE_CTS_TCL                   = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING        = 1
-export CTS_ARGS                      = -max_skew 30 -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# CTS_ARGS replaces the stock arguments, so clustering and clock net
+# repair are named again
+export CTS_ARGS                      = -max_skew 30 -sink_clustering_enable -repair_clock_nets \
+                                       -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Repair and routing
