@@ -34,7 +34,19 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOW_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) \
                 OPENROAD_EXE=/usr/local/bin/laypnr \
                 NUM_CORES=$(LAYOUT_CORES) \
-                DONT_USE_CELLS="$(FLOW_DONT_USE)"
+                DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+                $(LAYOUT_AIM_SETTINGS)
+
+# Every step aims at sign-off's timing (PNR_AIM), estimates follow the
+# extraction rules, and a last repair runs on the extracted routed wires.
+# LAYOUT_AIM=0 gives the stock estimates and no repair after routing.
+LAYOUT_AIM ?= 1
+ifeq ($(LAYOUT_AIM),1)
+LAYOUT_AIM_SETTINGS = PNR_AIM=1 \
+                      LAYER_PARASITICS_FILE=$(CURDIR)/tools/hooks/parasitics.tcl \
+                      POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/route_repair.tcl \
+                      ROUTE_HOLD_MARGIN=5
+endif
 
 # Later stages keep the copied netlist, else every call starts over
 LAYOUT_STAGE = $(LAYOUT_FLOW) -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
