@@ -152,7 +152,10 @@ module ftl_model
         desc_pending = ftl_desc_valid === 1'b1;
       end
       desc_payload = ftl_desc_data;
-      ftl_desc_ready <= chance(desc_ready_pct);
+      if (desc_ready_every > 0)
+        ftl_desc_ready <= cycle % desc_ready_every == 0;
+      else
+        ftl_desc_ready <= chance(desc_ready_pct);
 
       // Completion link
       if (ftl_cpl_valid && ftl_cpl_ready === 1'b1) begin

@@ -101,6 +101,7 @@ package pqi_tb_pkg;
 
   // FTL
   int  desc_ready_pct = 85;
+  int  desc_ready_every;        // when set, ready for one cycle in every so many
   int  cpl_gap_pct    = 10;
   int  cpl_delay_min  = 20;
   int  cpl_delay_max  = 300;

@@ -247,6 +247,42 @@ module test_program
     end
   endtask
 
+  task automatic wait_pair_idle(int q, int limit, string where);
+    int waited;
+    waited = 0;
+    while ((iq_ci[q] != iq_pi[q] || owed[q] != 0 || oq_unread[q] != 0 || oq_ci_sent[q] != oq_ci[q]) &&
+           waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: pair %0d not idle after %0d cycles", where, q, limit));
+    wait_cycles(20);
+  endtask
+
+  // With the host stalled, IQ q is fetched exactly as far as OQ q has room
+  task automatic expect_admission(int q, int room, string where);
+    int batch [$];
+    int admitted;
+    oq_stall[q] = 1;
+    for (int i = 0; i < room + 3; i++) begin
+      int s;
+      s = submit_command(q, urange(0, 31));
+      if (s >= 0)
+        batch.push_back(s);
+    end
+    ring_iq(q);
+    wait_cycles(200);
+    admitted = 0;
+    foreach (batch[i])
+      if (ius[batch[i]].state != ST_QUEUED)
+        admitted++;
+    if (admitted != room)
+      fail($sformatf("%s: %0d of %0d IUs fetched for OQ %0d with the host stalled, expected %0d",
+                     where, admitted, batch.size(), q, room));
+    oq_stall[q] = 0;
+  endtask
+
   task automatic quiet_bus();
     arready_pct = 100;
     awready_pct = 100;
@@ -654,6 +690,34 @@ module test_program
     wait_cycles(1500);
     traffic_on = 0;
     tmf_keep = 0;
+    wait_idle(20000, "oqfull traffic");
+
+    // Every pair in turn: a context read as the last configuration access
+    // before the first doorbell, then exact admission into a 4-element OQ
+    // after a word-2 rewrite that follows an OQ doorbell of the same pair
+    quiet_bus();
+    cpl_delay_min = 8;
+    cpl_delay_max = 30;
+    for (int q = 0; q < NQ && errors == 0; q++) begin
+      int first [$];
+      first.delete();
+      if (iq[q].enabled)
+        disable_pair(q);
+      setup_pair(q, 16, 64, 0, 4, 64, 0, 1, 0, 1);
+      cfg_sync();
+      expect_register(CFG_IQ_CONTEXT + 16'(4 * q + 2), 64'(1) << (CTX_ENABLE - 128),
+                      64'(1) << (CTX_ENABLE - 128));
+      for (int i = 0; i < 2; i++)
+        first.push_back(submit_command(q, urange(0, 31)));
+      ring_iq(q);
+      foreach (first[i])
+        wait_state(first[i], ST_RESPONDED, 2000, $sformatf("first IUs of pair %0d", q));
+      wait_idle(2000, $sformatf("first IUs of pair %0d", q));
+      restore_pair(q);
+      cfg_sync();
+      expect_admission(q, 3, $sformatf("pair %0d after a word-2 rewrite", q));
+      wait_idle(3000, $sformatf("pair %0d", q));
+    end
   endtask
 
   // Queue set-up by packets, every register kind, RC clearing, interrupts
@@ -794,6 +858,24 @@ module test_program
     cfg_write(CFG_ERROR_COUNTS, 64'h1234);
     expect_register(CFG_ERROR_COUNTS, 0, '1);
 
+    // Read-backs meet abort descriptors on a slow descriptor link, which
+    // takes one descriptor every 24 cycles while reads keep arriving
+    held.delete();
+    ftl_hold = 1;
+    drop_pct = 100;
+    desc_ready_every = 24;
+    hold_commands(0, 9, 4, held);
+    t = submit_tmf(0, 9, TMF_ABORT_TASK_SET, 0);
+    ring_iq(0);
+    for (int i = 0; i < 16; i++)
+      void'(cfg_read_expect(CFG_ID, ENGINE_ID, '1));
+    wait_state(t, ST_COMPLETED, 3000, "abort-end on a slow descriptor link");
+    desc_ready_every = 0;
+    ftl_hold = 0;
+    ftl_release_all(100);
+    wait_idle(5000, "slow descriptor link");
+    expect_aborted(held, 1, "slow descriptor link");
+
     // Word-2 write resets the indices of a pair in use
     restore_pair(0);
     cfg_sync();
@@ -802,7 +884,26 @@ module test_program
     traffic_period = 12;
     tmf_pct = 5;
     traffic_on = 1;
-    wait_cycles(2000);
+    wait_cycles(500);
+
+    // Write-back addresses of pair 2 moved while it has traffic: the old
+    // address takes only write-backs already under way at the move
+    for (int i = 0; i < 4; i++) begin
+      bit [63:0] old_iq;
+      bit [63:0] old_oq;
+      old_iq = iq[2].wb;
+      old_oq = oq[2].wb;
+      iq[2].wb = alloc_wb(2);
+      oq[2].wb = alloc_wb(102);
+      cfg_write(CFG_IQ_CONTEXT + 2 * 4 + 1, iq[2].wb);
+      cfg_write(CFG_OQ_CONTEXT + 2 * 4 + 1, oq[2].wb);
+      expect_register(CFG_IQ_CONTEXT + 2 * 4 + 1, iq[2].wb, '1);
+      expect_register(CFG_OQ_CONTEXT + 2 * 4 + 1, oq[2].wb, '1);
+      wait_cycles(300);
+      wb_owner.delete(old_iq);
+      wb_owner.delete(old_oq);
+      wait_cycles(100);
+    end
     traffic_on = 0;
   endtask
 
@@ -975,16 +1076,23 @@ module test_program
 
   task automatic test_reset();
     bit [63:0] value;
+    int        blocked;
     cpl_gap_pct = 0;
-    traffic_queues = '{0, 1, 2, 3};
+    traffic_queues = '{0, 1, 2, 3, 4};
     for (int q = 0; q < 4; q++)
       define_pair(q, 32, 16 * (q + 1), 0, 32, 64, 0, 4, 200, 1);
-    restart_pairs(4);
+    define_pair(4, 16, 64, 0, 4, 64, 0, 1, 0, 1);
+    restart_pairs(5);
     traffic_period = 10;
     tmf_pct = 5;
     lun_high = 7;
     traffic_on = 1;
-    wait_cycles(1500);
+    wait_cycles(1000);
+
+    // Pair 4 drains, so that its OQ has room when the reset comes
+    traffic_queues = '{0, 1, 2, 3};
+    wait_pair_idle(4, 3000, "pair 4 before the fabric reset");
+    wait_cycles(200);
 
     // Fabric reset alone, with a configuration write in the first cycle after
     traffic_on = 0;
@@ -996,6 +1104,29 @@ module test_program
     expect_register(CFG_TASK_COUNT, 0, 64'h1FFF);
     expect_register(CFG_STATUS, 0, '1);
     cfg_write(CFG_ECC_KEY_MASK, 0);
+
+    // Every queue enable is dropped: IQ word 2 reads disabled, and an IQ
+    // enabled again is not fetched while its OQ is still disabled
+    for (int q = 0; q < 5; q++)
+      expect_register(CFG_IQ_CONTEXT + 16'(4 * q + 2), 0, 64'(1) << (CTX_ENABLE - 128));
+    iq[4].enabled = 1;
+    model_context_reset(4, 0);
+    write_context(4, 0);
+    cfg_sync();
+    blocked = submit_command(4, 1);
+    ring_iq(4);
+    wait_cycles(300);
+    if (ius[blocked].state != ST_QUEUED || iq_ci[4] != 0)
+      fail("IQ 4 fetched while OQ 4 is disabled by the fabric reset");
+    oq[4].enabled = 1;
+    model_context_reset(4, 1);
+    write_context(4, 1);
+    wait_state(blocked, ST_RESPONDED, 2000, "IQ 4 once OQ 4 is enabled");
+    wait_idle(3000, "pair 4 after the fabric reset");
+
+    // Room is counted afresh after the reset
+    expect_admission(4, 3, "pair 4 after the fabric reset");
+    wait_idle(3000, "pair 4 admission after the fabric reset");
     restart_pairs(4);
     traffic_on = 1;
     wait_cycles(1500);
@@ -1171,6 +1302,22 @@ module test_program
     void'(submit_command(0, 2));
     ring_iq(0);
     wait_idle(5000, "read error");
+
+    // AXI read error while the parser is held by a stopped descriptor link:
+    // the error IU waits behind a command and is counted once
+    desc_ready_pct = 0;
+    for (int i = 0; i < 8; i++)
+      void'(submit_command(0, 2));
+    ring_iq(0);
+    wait_cycles(300);
+    inject_rresp = 1;
+    drop_next = 1;
+    void'(submit_command(1, 2));
+    ring_iq(1);
+    wait_cycles(300);
+    desc_ready_pct = 85;
+    wait_idle(5000, "read error behind a held command");
+    expect_register(CFG_ERROR_COUNTS, 64'(exp_read_error) << 32, 64'hFFFF_0000_0000);
 
     // AXI write errors are counted
     for (int i = 0; i < 2; i++) begin
