@@ -717,9 +717,14 @@ module resp_poster
       ctx_rsp_valid <= (engine == CONTEXT_DONE) & ~op_write;
   end
 
+  // The enable reads back from its flop, which a reset clears, as the fetch
+  // does for the IQ; the SRAM copy outlives the reset.
   always_ff @(posedge clk) begin
-    if (engine == CONTEXT_DONE)
+    if (engine == CONTEXT_DONE) begin
       ctx_rsp_data <= queue_context[op_word*64 +: 64];
+      if (op_word == 2'd2)
+        ctx_rsp_data[CTX_ENABLE - 128] <= queue_enable[op_queue];
+    end
   end
 
   // A write to word 2 restarts the queue. The copies restart while the
