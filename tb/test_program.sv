@@ -1074,6 +1074,16 @@ module test_program
     cfg_sync();
   endtask
 
+  localparam bit [63:0] ENABLE_BIT = 64'(1) << (CTX_ENABLE - 128);
+
+  // Enable bit of word 2 in the first pairs
+  task automatic expect_enables(int count, bit iq_enable, bit oq_enable);
+    for (int q = 0; q < count; q++) begin
+      expect_register(CFG_IQ_CONTEXT + 16'(4 * q + 2), iq_enable ? ENABLE_BIT : 0, ENABLE_BIT);
+      expect_register(CFG_OQ_CONTEXT + 16'(4 * q + 2), oq_enable ? ENABLE_BIT : 0, ENABLE_BIT);
+    end
+  endtask
+
   task automatic test_reset();
     bit [63:0] value;
     int        blocked;
@@ -1105,14 +1115,15 @@ module test_program
     expect_register(CFG_STATUS, 0, '1);
     cfg_write(CFG_ECC_KEY_MASK, 0);
 
-    // Every queue enable is dropped: IQ word 2 reads disabled, and an IQ
-    // enabled again is not fetched while its OQ is still disabled
-    for (int q = 0; q < 5; q++)
-      expect_register(CFG_IQ_CONTEXT + 16'(4 * q + 2), 0, 64'(1) << (CTX_ENABLE - 128));
+    // Every queue enable is dropped: word 2 of each IQ and OQ reads
+    // disabled, and an IQ enabled again is not fetched while its OQ is
+    // still disabled
+    expect_enables(5, 0, 0);
     iq[4].enabled = 1;
     model_context_reset(4, 0);
     write_context(4, 0);
-    cfg_sync();
+    expect_register(CFG_IQ_CONTEXT + 4 * 4 + 2, ENABLE_BIT, ENABLE_BIT);
+    expect_register(CFG_OQ_CONTEXT + 4 * 4 + 2, 0, ENABLE_BIT);
     blocked = submit_command(4, 1);
     ring_iq(4);
     wait_cycles(300);
@@ -1121,13 +1132,16 @@ module test_program
     oq[4].enabled = 1;
     model_context_reset(4, 1);
     write_context(4, 1);
+    expect_register(CFG_OQ_CONTEXT + 4 * 4 + 2, ENABLE_BIT, ENABLE_BIT);
     wait_state(blocked, ST_RESPONDED, 2000, "IQ 4 once OQ 4 is enabled");
     wait_idle(3000, "pair 4 after the fabric reset");
 
     // Room is counted afresh after the reset
     expect_admission(4, 3, "pair 4 after the fabric reset");
     wait_idle(3000, "pair 4 admission after the fabric reset");
+    expect_enables(4, 0, 0);
     restart_pairs(4);
+    expect_enables(4, 1, 1);
     traffic_on = 1;
     wait_cycles(1500);
 
@@ -1142,6 +1156,7 @@ module test_program
     traffic_on = 0;
     #(0.411);
     reset_both();
+    expect_enables(5, 0, 0);
     restart_pairs(4);
     traffic_on = 1;
     wait_cycles(1000);
