@@ -55,6 +55,26 @@ name  = "fakeram_32x46"
 model = ["rtl/models/fakeram_32x46.sv"]
 
 # ----------------------------------------------------------------------------
+# Ports fixed by the AXI use
+# ----------------------------------------------------------------------------
+
+# One ID serves every read and every write, so that the bridge keeps the
+# order of read data, write responses and posted writes, and every transfer
+# is whole 32-byte beats from an aligned address (interface specification,
+# section 2.2). The ports stay as the integration fixes them.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid", "axi_arid",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "one AXI ID for all transfers keeps the bridge's order; addresses are 32-byte aligned"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid", "axi_rid", "axi_rlast"]
+reason = "responses carry the one ID in use, and the fetch counts the beats of each burst that it requests"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
