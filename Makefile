@@ -28,9 +28,10 @@ all: final
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -f rtl/files.f rtl/models/*.sv --top-module pqi_engine
 
-# The testbench as the sign-off command runs it
+# The testbench as the sign-off command runs it, with line and branch
+# coverage of the RTL
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) --only lock,mutants --out build/signoff/mutants
