@@ -128,7 +128,8 @@ Edge   Completion to response write (limit 7)
 1      Body SRAM samples the slot; busy and abort_pending are committed and
        abort_pending is sampled
 2      Read data registered beside the SRAM
-3      SEC-DED correction, gathered at the poster
+3      Syndrome formed beside each bank; the selected bank's request ID,
+       queue and syndrome gathered and corrected at the poster
 4      OQ context SRAM samples the queue number
 5      Context registered
 6      Element address and space check into the AW pin register;

@@ -34,6 +34,12 @@ layout_005 place   placement     -143.7   -3560     -6.3     n/a             n/a
 layout_005 cts     clock tree    -105.8   -285      2.4      n/a             n/a    18107
 layout_005 final   final         -145.3   -13791    -5.4     none            0      18502
 ci_552a14a final   final         -235.3   -7046     9.0      none            0      18430
+layout_006 place   placement     -158.2   -2234     -6.0     n/a             n/a    17642
+layout_006 cts     clock tree    -1.8     -1.8      13.9     n/a             n/a    18087
+layout_006 final   final         0.4      0         11.9     none            0      18273
+layout_007 place   placement     -105.4   -9208     -5.9     n/a             n/a    17585
+layout_007 cts     clock tree    -0.9     -2.4      13.8     n/a             n/a    18168
+layout_007 final   final         0.9      0         13.9     none            0      18400
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -56,6 +62,11 @@ ci_552a14a final   final         -235.3   -7046     9.0      none            0  
 ``layout_005.rst``
     Bank read registers held in regions beside their SRAMs. The read paths
     pass, and setup now fails on the crossbar's body data. Not kept.
+
+``layout_006.rst``
+    Syndrome beside each bank, a shorter pending choice and index sums, and
+    every step aimed at sign-off's timing. Setup met at the final stage in
+    layout_006 and layout_007.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
