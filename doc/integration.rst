@@ -108,14 +108,18 @@ File                       Contents
 ``pqi_engine_slow.lib``    Timing view at SS, 0.63 V, 100 C
 ``pqi_engine_typical.lib`` Timing view at TT, 0.70 V, 25 C
 ``pqi_engine_fast.lib``    Timing view at FF, 0.77 V, 0 C
-``pqi_engine_func.sdc``    Functional mode constraints
-``pqi_engine_shift.sdc``   Scan shift mode constraints
+``pqi_engine_func.sdc``    Functional mode constraints, resolved on the layout
+``pqi_engine_shift.sdc``   Scan shift mode constraints, resolved on the layout
 ``spare_cells.csv``        Spare-cell map (section 7.3)
 ``MANIFEST.txt``           Size in bytes and SHA-256 of every file above
 ========================== =====================================================
 
 The PDK's extraction rules have a single process corner, so the one SPEF
-serves all three timing corners.
+serves all three timing corners. The project's SDC files measure the port
+budgets from the built clock tree through a helper of the sign-off command.
+The hand-off files are those constraints read on the final layout and
+written out again, so they name the reference pins that were found and
+need no helper.
 
 7.1 Abstract
 ------------

@@ -98,9 +98,14 @@ $(HANDOFF)/pqi_engine_%.lib: $(HANDOFF_DB) $(HANDOFF)/pqi_engine.spef $(HANDOFF_
 # Constraints, spare cells and manifest
 # ----------------------------------------------------------------------------
 
-$(HANDOFF)/pqi_engine_%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Each mode's constraints, read on the layout and written out again, so
+# that the file stands alone
+$(HANDOFF)/pqi_engine_%.sdc: $(HANDOFF_DB) constraints/%.sdc flow/handoff_constraints.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(call timed,HANDOFF_LIBRARIES="$(strip $(call corner_libraries,slow))" HANDOFF_DB=$< \
+	  HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_OUT_SDC=$@ \
+	  $(call layout_script,flow/handoff_constraints.tcl,$(HANDOFF_LOGS)/sdc_$*.log))
+	@if grep -q '^ *source' $@; then echo "handoff: $(@F) still sources a file"; rm -f $@; exit 1; fi
 
 $(HANDOFF)/spare_cells.csv: $(HANDOFF_DB) scripts/spare_map.tcl
 	@mkdir -p $(HANDOFF_LOGS)
