@@ -792,18 +792,29 @@ module resp_poster
                          ? INDEX_W'(n_elements) - 12'd1 - to_end
                          : post_producer + INDEX_W'(n_elements);
 
+  logic [INDEX_W:0]   free_after_next;
   logic [INDEX_W:0]   free_after;
   logic [2:0]         run_end;
   logic [INDEX_W-1:0] index_next;
   logic               seg_sense;
   logic               seg_enable;
 
+  // Set for a TMF response, or where a normal response leaves two elements
+  // free. Revision A does not read it: revision B's outbound reserve joins
+  // it to the space check with one spare gate, so it is kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic    reserve_room;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign free_after_next = {1'b0, free_elements} - {10'b0, n_elements};
+
   always_ff @(posedge clk) begin
     if (engine == PREPARE) begin
-      free_after <= {1'b0, free_elements} - {10'b0, n_elements};
-      index_next <= producer_next;
-      seg_sense  <= post_sense;
-      seg_enable <= post_enable;
+      free_after   <= free_after_next;
+      reserve_room <= post_tmf | (~free_after_next[INDEX_W] & (|free_after_next[INDEX_W-1:1]));
+      index_next   <= producer_next;
+      seg_sense    <= post_sense;
+      seg_enable   <= post_enable;
     end
   end
 
@@ -811,8 +822,8 @@ module resp_poster
   // Write requests, edge 5 to 6 for the first
   // --------------------------------------------------------------------------
 
-  // Revision A: a response is written when free >= n. Revision B will ask
-  // free_after >= 2 of normal responses here.
+  // Revision A: a response is written when free >= n. Revision B adds
+  // reserve_room here.
   logic        space_ok;
   logic        first_segment;
   logic [59:0] base;
