@@ -42,7 +42,27 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/flow.sdc constraints/f
 	rm -rf $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(LAYOUT_FLOW) synth
 
-floorplan: $(FLOW_RESULTS)/1_synth.odb
+# The stock flow's stages follow their databases' dates alone, so the
+# layout's own settings, hooks and constraints are followed by content: a
+# change in any of them starts the layout again from the floorplan.
+FLOW_HOOKS  = floorplan pins pdn tapcell scan_swap scan_stitch spares cts_pre cts_post clock_source parasitics
+FLOW_INPUTS = flow/config.mk $(FLOW_HOOKS:%=flow/%.tcl) tools/flow.mk $(wildcard tools/hooks/*.tcl) \
+              constraints/flow.sdc constraints/func.sdc
+
+.PHONY: flow-inputs
+
+flow-inputs:
+	@mkdir -p $(FLOW_RESULTS)
+	@sha256sum $(FLOW_INPUTS) > $(FLOW_BUILD)/flow_inputs.new
+	@if cmp -s $(FLOW_BUILD)/flow_inputs.new $(FLOW_BUILD)/flow_inputs.sha; then \
+	  rm -f $(FLOW_BUILD)/flow_inputs.new; \
+	else \
+	  echo "flow: layout inputs changed, the layout starts again from the floorplan"; \
+	  rm -rf $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*; \
+	  mv $(FLOW_BUILD)/flow_inputs.new $(FLOW_BUILD)/flow_inputs.sha; \
+	fi
+
+floorplan: $(FLOW_RESULTS)/1_synth.odb flow-inputs
 	$(LAYOUT_STAGE) floorplan
 	$(MAKE) --no-print-directory -f flow/flow.mk -f tools/flow.mk $(FLOW_BUILD)/floorplan.def
 

@@ -7,6 +7,12 @@ source $::env(FLOW_SCRIPTS)/clock_source.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The respin's register was held through the floorplan's removal of dead
+# logic. Its chain now loads it, and the tree must reach its clock pin.
+foreach inst [$block getInsts] {
+  if {[string match {u_resp_poster.reserve_room*} [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------

@@ -42,3 +42,20 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan: $swapped flops swapped to scan flops"
+
+# ----------------------------------------------------------------------------
+# Respin point
+# ----------------------------------------------------------------------------
+
+# Revision A leaves the poster's reserve_room register unread, and the
+# floorplan's removal of dead logic would take it. Revision B joins it to
+# the space check, so it is held untouched until its scan chain loads it.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match {u_resp_poster.reserve_room*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != 1} { error "scan: $kept cells for u_resp_poster.reserve_room, one expected" }
+puts "scan: u_resp_poster.reserve_room kept for the respin"
