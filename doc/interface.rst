@@ -427,7 +427,10 @@ still reported TASK ABORTED by revision A and counted, with its
 data-committed flag, at its commit. When the scan has
 ended and every marked task has completed, the TMF response is written with
 two counts: marked tasks completed without and with the data-committed flag.
-The next TMF then starts.
+The next TMF then starts. A task completes at the first beat of its
+completion packet, so the TMF response may be written before the sense beats
+of a marked task's completion have arrived. It may also be written before
+the FTL has taken the abort-end descriptor.
 
 Responses of aborted tasks may be written after the TMF response. The host
 must consider a request ID in use until its own response has arrived.
@@ -509,6 +512,11 @@ Abort-start and command descriptors          Abort-start follows every command
                                              fetched before the scan start
 Completion of a marked task during the scan  Counted at its commit; the scan
                                              goes on
+TMF response and the abort-end descriptor    The order is free: the response
+                                             may be written before the FTL
+                                             takes the descriptor
+TMF response and a marked task's sense       The order is free: the task
+beats                                        completes at its first beat
 Two TMFs                                     Executed one at a time in fetch
                                              order
 ============================================ ==================================
