@@ -394,6 +394,11 @@ residual count and sense data of an aborted task are those that the FTL
 gives. Every other completion keeps the status, residual count and sense
 data given by the FTL.
 
+Revision B reports a task with an abort pending as aborted only if its
+completion has the data-committed flag clear. A completion with the flag set
+keeps its own status, residual count and sense data, with the aborted flag
+clear, as an unmarked task does.
+
 5.3 Task management
 -------------------
 
@@ -427,6 +432,8 @@ still reported TASK ABORTED by revision A and counted, with its
 data-committed flag, at its commit. When the scan has
 ended and every marked task has completed, the TMF response is written with
 two counts: marked tasks completed without and with the data-committed flag.
+Under revision B the second count is of marked tasks that completed with
+their own status because the flag was set.
 The next TMF then starts. A task completes at the first beat of its
 completion packet, so the TMF response may be written before the sense beats
 of a marked task's completion have arrived. It may also be written before
@@ -451,7 +458,9 @@ Revision B writes a normal response only when at least two elements stay
 free after it, free(q) >= n(q) + 2, and keeps the last two for TMF responses.
 Under revision B every OQ must therefore hold at least n(q) + 3 elements, or
 its responses can wait for ever. At most two responses of one OQ (one when
-n(q) is 2 or more) can then wait for the reserve.
+n(q) is 2 or more) can then wait for the reserve. A consumer doorbell of the
+OQ that arrives in the cycle in which a normal response is found short of
+space retries that response.
 
 5.5 Interrupts
 --------------
