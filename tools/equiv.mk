@@ -2,10 +2,11 @@
 # equiv.mk : equivalence of the flow's last netlist with the RTL
 # ============================================================================
 
-FLOW_RESULTS  ?= build/flow/orfs/results/asap7/pqi_engine/base
-SYNTH_NETLIST ?= build/flow/synth/pqi_engine.v
-RTL_FILE_LIST ?= rtl/files.f
-CHECKS_BUILD  ?= build/checks
+FLOW_RESULTS      ?= build/flow/orfs/results/asap7/pqi_engine/base
+SYNTH_NETLIST     ?= build/flow/synth/pqi_engine.v
+SYNTH_CONSTRAINTS ?= constraints/flow.sdc
+RTL_FILE_LIST     ?= rtl/files.f
+CHECKS_BUILD      ?= build/checks
 
 # The routed netlist once the flow has written it, else the synthesized one
 EQUIV_NETLIST   ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.v),$(FLOW_RESULTS)/6_final.v,$(SYNTH_NETLIST))
@@ -14,9 +15,9 @@ EQUIV_LIBRARIES ?= $(SYNTH_LIBRARIES)
 EQUIV_BUDGET    ?= 5400
 EQUIV_THREADS   ?= 4
 
-# Reset held at the start, as a map such as {rst_n: 0, pcie_rst_n: 0}, and
-# its cycles; empty leaves every start state open
-EQUIV_RESET        ?=
+# Both resets held for the minimum length of the interface specification
+# (section 8, Resets); an empty map leaves every start state open
+EQUIV_RESET        ?= {rst_n: 0, pcie_rst_n: 0}
 EQUIV_RESET_CYCLES ?= 16
 
 # Macro models stay out of the reference: the macros are compared at their pins
@@ -25,7 +26,7 @@ EQUIV_SOURCES    = $(filter-out rtl/models/%,$(shell grep -v -e '^ *\#' -e '^ */
 .PHONY: equiv equiv-negative
 
 # ----------------------------------------------------------------------------
-# Reference, netlist copy and job
+# Reference, netlist copy, hints and job
 # ----------------------------------------------------------------------------
 
 # $(call equiv_prepare,netlist,folder)
@@ -33,14 +34,37 @@ EQUIV_SOURCES    = $(filter-out rtl/models/%,$(shell grep -v -e '^ *\#' -e '^ */
 # symbolic link, so the inputs go one folder below and it runs in the real
 # folder. The scan outputs are taken off both sides: only the netlist
 # drives them, and scan_en is held low.
+#
+# The hints are the inner stages of a second run of the flow's synthesis
+# script on the same inputs, which gives the flow's netlist byte for byte.
+# Without them the search finds no relation between the registers within
+# the budget. The checker believes nothing in them.
+#
+# The reference holds x only in the default arm of if-else chains that an
+# outer hold multiplexer never selects, and in reads of the five-entry burst
+# arrays past their end, which the wrapping pointers never reach. These are
+# taken as don't care. Any other kind of x finding stops the step, because
+# it would be taken as don't care too.
 define equiv_prepare
 	@test -n "$(EQUIV_LIBRARIES)" || { echo "equiv: no Liberty files, tools/flow.mk is not included"; exit 1; }
+	@test -n "$(FLOW_DONT_USE)" || { echo "equiv: no dont-use list, flow/flow.mk is not included"; exit 1; }
 	@test -n "$(EQUIV_SOURCES)" || { echo "equiv: no RTL sources in $(RTL_FILE_LIST)"; exit 1; }
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	gatesyn ref --top pqi_engine $(addprefix --lib ,$(EQUIV_LIBRARIES)) --remove-port scan_out \
 	  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(EQUIV_SOURCES) > $(2)/ref.log 2>&1
+	@! grep -E '^(x|z|undriven|full_case|parallel_case) ' $(2)/in/findings.txt | \
+	  grep -v -x -e 'x Const in pqi_engine' -e 'x MemRead in pqi_engine' || \
+	  { echo "equiv: new kind of x in the reference, see $(2)/in/findings.txt"; exit 1; }
 	python3 scripts/netlist_strip_port.py $(1) $(2)/in/net.v scan_out
+	sed -e 's/^set_thread_count .*/set_thread_count $(EQUIV_THREADS)/' \
+	  -e 's|^synthesize\b.*|& -stages $(2)/in/stages|' tools/synth.tcl > $(2)/synth.tcl
+	@grep -q -e '-stages' $(2)/synth.tcl || { echo "equiv: no synthesize line in tools/synth.tcl"; exit 1; }
+	gatesyn $(2)/synth.tcl $(2)/synth.v $(RTL_FILE_LIST) $(SYNTH_CONSTRAINTS) "$(FLOW_DONT_USE)" \
+	  $(SYNTH_LIBRARIES) > $(2)/synth.log 2>&1
+	@test -f $(2)/in/stages/hints.lec || { echo "equiv: synthesis wrote no stages"; exit 1; }
+	@cmp -s $(2)/synth.v $(SYNTH_NETLIST) || \
+	  echo "equiv: the hints come from a synthesis that differs from $(SYNTH_NETLIST)"
 	@( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -48,12 +72,13 @@ define equiv_prepare
 	  echo "verilog_design2_top: pqi_engine"; \
 	  echo "liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(patsubst %,'%',$(strip $(EQUIV_LIBRARIES))))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, pcie_clk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  $(if $(EQUIV_RESET),echo "reset: $(EQUIV_RESET)"; echo "reset_cycles: $(EQUIV_RESET_CYCLES)";) \
+	  echo "hints: [in/stages]"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "report_json: report.json"; \
