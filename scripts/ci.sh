@@ -63,10 +63,9 @@ step route make final
 step flow-gate make flow-gate
 step flow-gate-negative make flow-gate-negative
 
-# Netlist against the RTL, synthesized and routed; either may stand in
-# signoff/pending under its key
-step_pending equiv_synth make equiv EQUIV_NETLIST=build/flow/synth/pqi_engine.v EQUIV_RESET="{rst_n: 0, pcie_rst_n: 0}" EQUIV_BUDGET=1200
-step_pending equiv_routed make equiv EQUIV_BUDGET=1200
+# Netlist against the RTL, synthesized and routed
+step equiv_synth make equiv EQUIV_NETLIST=build/flow/synth/pqi_engine.v EQUIV_BUILD=build/checks/equiv-synth EQUIV_BUDGET=1200
+step equiv_routed make equiv EQUIV_NETLIST=build/flow/orfs/results/asap7/pqi_engine/base/6_final.v EQUIV_BUILD=build/checks/equiv-routed EQUIV_BUDGET=1200
 
 echo
 for name in "${failures[@]}"; do
