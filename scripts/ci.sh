@@ -25,25 +25,6 @@ step() {
   tail -n 4 "build/ci/$name.log"
 }
 
-# A step whose failure is listed in signoff/pending under its key
-step_pending() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  elif grep -q "^$name " signoff/pending; then
-    echo "PENDING $name ($((SECONDS - start)) s): $(grep "^$name " signoff/pending | cut -c1-160)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-  fi
-  tail -n 4 "build/ci/$name.log"
-}
-
 mkdir -p build/ci
 
 # Tools
