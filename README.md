@@ -12,38 +12,47 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** See the table below and `signoff/pending`.
+**Status: revision A passes the sign-off command (SIGNOFF PASS, run
+`full007` on layout_007); the final layout of revision A is layout_008, and
+revision B is in progress.** See the table below and `signoff/pending`.
+
+RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The outline
+was fixed at the freeze: die 341.092 x 172.546 um, core 2.052 2.160 to
+339.066 170.370 um (623 rows of 6,241 sites).
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it.
-
-Runs: `full004` is a whole `signoff run` of the layout of `layout_004`.
-`bench3` is `signoff run --only lock,design,bench` at commit afbc98d.
-`layout_004` is the flow at commit a5be082 on the RTL as it stood between
-commits bc236a7 and fb81b79 (see `runs/layout_004.rst`); its slacks are the
-flow's own timer with the flow's extraction, not sign-off's.
+Each figure names the commit and the run that produced it. `full007` is a
+whole `signoff run` of layout_007 (RTL b949959, flow of commit 88db142, see
+`runs/signoff_full007.rst`); `layout_007` and `layout_008` are the flow's own
+runs (see `runs/layout_006.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | -144.8 ps, 150 endpoints (sign-off), **missed** | a5be082, full004 |
-| Hold at SS and FF | WNS >= 0 | met in both modes (sign-off) | a5be082, full004 |
-| Slew | Liberty limits | 191 pins over at SS, worst 559 ps, **missed** | a5be082, full004 |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass, drc and lvs among them; see `runs/signoff_full004.rst` | a5be082, full004 |
-| Command IUs while scans run | one every 8 cycles | 7.95 cycles | afbc98d, bench3 |
-| Response IUs while scans run | one every 8 cycles | 7.74 cycles | afbc98d, bench3 |
-| Completion to response write | at most 7 cycles | 6 cycles | afbc98d, bench3 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | afbc98d, bench3 |
-| Testbench runs on the RTL | 12 pass | 12 of 12 | afbc98d, bench3 |
-| Placed instances with spares | about 85,000 | 126,974 at BANKS = 6, **over** | a5be082, layout_004 |
-| Synthesized cells | at most 1.5 x 170,000 | 100,381 | a5be082, layout_004 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | a5be082, layout_004 |
-| SLVT share of cells | at most 32% | 9.2% | a5be082, layout_004 |
-| Outline | 2:1, 60% at first placement | 340.38 x 172.19 um die, core 2.003:1, 63.3% | a5be082, layout_004 |
-| Static IR drop per rail | at most 3% | 2.41% VDD, 2.21% VSS at the bump points (sign-off) | a5be082, full004 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.20%, 22.5 um | a5be082, layout_004 |
-| Router violations | 0 | 0 | a5be082, layout_004 |
-| Metal-only respin | both revisions signed off | not started | |
+| Sign-off in both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 88db142, full007 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +8.0 ps (sign-off) | 88db142, full007 |
+| Hold at SS, TT and FF | WNS >= 0 | +12.9 ps (sign-off) | 88db142, full007 |
+| Slew, capacitance | Liberty limits | 0 pins over, worst slew 303 ps of 320 | 88db142, full007 |
+| Clock slew at TT | 60 ps | 58.4 ps | 88db142, full007 |
+| Port registers' clock skew, clk | 41.7 ps | 17.4 ps | 88db142, full007 |
+| Static IR drop per rail | at most 3% | 2.39% VDD, 1.80% VSS at the bump points | 88db142, full007 |
+| Power, workload at TT | (figure) | 155 mW | 88db142, full007 |
+| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 88db142, full007 |
+| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 88db142, full007 |
+| Completion to response write | at most 7 cycles | 6 cycles | 88db142, full007 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | 88db142, full007 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 88db142, full007 |
+| Mutants caught | at least 85% | 29 of 30 (96.7%) | 88db142, full007 |
+| Coverage, lines and branches | at least 90% | 99.1%, 97.9% | 88db142, full007 |
+| Placed instances with spares | about 85,000 | 127,011 at BANKS = 6, **over** | b949959, layout_007 |
+| Synthesized cells | at most 1.5 x 170,000 | 100,289 (sign-off's count) | 88db142, full007 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | b949959, layout_007 |
+| SLVT share of cells | at most 32% | 7.9% | b949959, layout_007 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 60.1% of the core at the floorplan, 63.4% after placement | 5e390ee, layout_008 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.22%, 22.1 um | b949959, layout_007 |
+| Router violations | 0 | 0 | b949959, layout_007 |
+| Metal-only respin | both revisions signed off | revision B in progress | |
 
 ## Documents
 
