@@ -45,10 +45,11 @@ export LAYER_PARASITICS_FILE         = $(FLOW_SCRIPTS)/parasitics.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 2:1, long west to east, at 60% for cells and macros together
-export CORE_UTILIZATION              = 60
-export CORE_ASPECT_RATIO             = 0.5
-export CORE_MARGIN                   = 2
+# Core 2:1, long west to east, sized at RTL freeze (commit 5e390ee) for 60%
+# of cells and macros together: 623 rows of 6,241 sites. The outline is now
+# fixed, and later netlists fill it as they come.
+export DIE_AREA                      = 0 0 341.092 172.546
+export CORE_AREA                     = 2.052 2.160 339.066 170.370
 
 export MACRO_PLACEMENT_TCL           = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACE_HALO              = 2 2
