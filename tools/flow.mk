@@ -3,7 +3,9 @@
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
-LAYOUT_CORES ?= 4
+# The layout tool's results repeat exactly only at one thread count, so it
+# is pinned here for every run, CI's included
+LAYOUT_CORES ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
