@@ -159,9 +159,11 @@ module ftl_model
 
       // Completion link
       if (ftl_cpl_valid && ftl_cpl_ready === 1'b1) begin
-        // The tag is free once the first beat is taken
-        if (beat_index == 0 && sending_task >= 0)
+        // The task completes, and its tag is free, once the first beat is taken
+        if (beat_index == 0 && sending_task >= 0) begin
           tag_live.delete(ius[sending_task].tag);
+          ius[sending_task].cpl_cycle = cycle;
+        end
         beat_index++;
         cpl_stall = 0;
         if (beat_index == beat_total)

@@ -1145,8 +1145,14 @@ package pqi_tb_pkg;
       if (verbose)
         $display("note: cycle %0d: abort-end TMF %0d count %0d", cycle, t, d[43:32]);
       ius[t].end_count = int'(d[43:32]);
-      ius[t].state     = ST_COMPLETED;
       active_tmf       = -1;
+
+      // The response may already have been written
+      if (ius[t].state == ST_RESPONDED)
+        entry_owner[entry] = -1;
+      else
+        ius[t].state = ST_COMPLETED;
+
       scan_count++;
       if (first_seen - ius[t].start_seen > scan_duration_max)
         scan_duration_max = first_seen - ius[t].start_seen;
@@ -1227,7 +1233,6 @@ package pqi_tb_pkg;
     static function void on_completion(int s);
       if (verbose)
         $display("note: cycle %0d: completion IU %0d tag %03h", cycle, s, ius[s].tag);
-      ius[s].cpl_cycle = cycle;
       ius[s].state     = ST_COMPLETED;
       tag_live.delete(ius[s].tag);
       if (latency_on)
@@ -1295,8 +1300,8 @@ package pqi_tb_pkg;
         return;
       end
       t = req_live[k];
-      if (ius[t].state != ST_COMPLETED) begin
-        fail($sformatf("TMF %0d (IQ %0d request %0d): response before its abort-end", t, q, request));
+      if (ius[t].start_seen == NEVER) begin
+        fail($sformatf("TMF %0d (IQ %0d request %0d): response before its abort-start", t, q, request));
         return;
       end
       if (b[31:16] != 16'd60 || b[55:48] != 8'(q) || b[15:8] != 0 || b[71:64] != 0 ||
@@ -1308,7 +1313,8 @@ package pqi_tb_pkg;
       ius[t].resp_with    = int'(b[127:112]);
       ius[t].state        = ST_RESPONDED;
       ius[t].resp_cycle   = cycle;
-      entry_owner[ius[t].entry] = -1;
+      if (ius[t].end_seen != NEVER)
+        entry_owner[ius[t].entry] = -1;
       req_live.delete(k);
       owed[q]--;
     endfunction
@@ -1624,6 +1630,8 @@ package pqi_tb_pkg;
       for (int q = 0; q < NQ; q++)
         if (iq[q].enabled && iq_ci[q] != iq_pi[q])
           fail($sformatf("IQ %0d: CI %0d never written back to PI %0d", q, iq_ci[q], iq_pi[q]));
+      if (active_tmf >= 0 && ius[active_tmf].state == ST_RESPONDED)
+        fail($sformatf("TMF %0d: response written, but no abort-end followed", active_tmf));
       check_tmfs();
     endfunction
 
