@@ -40,6 +40,9 @@ layout_006 final   final         0.4      0         11.9     none            0  
 layout_007 place   placement     -105.4   -9208     -5.9     n/a             n/a    17585
 layout_007 cts     clock tree    -0.9     -2.4      13.8     n/a             n/a    18168
 layout_007 final   final         0.9      0         13.9     none            0      18400
+layout_008 place   placement     -289.5   -15607    -6.8     n/a             n/a    17577
+layout_008 cts     clock tree    11.0     0         13.9     n/a             n/a    18197
+layout_008 final   final         0.4      0         14.1     none            0      18378
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -67,6 +70,13 @@ layout_007 final   final         0.9      0         13.9     none            0  
     Syndrome beside each bank, a shorter pending choice and index sums, and
     every step aimed at sign-off's timing. Setup met at the final stage in
     layout_006 and layout_007.
+
+``layout_008.rst``
+    The frozen RTL with the register kept for revision B, the outline fixed
+    and the thread count pinned. The final layout of revision A.
+
+``signoff_full007.rst``
+    Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
