@@ -49,8 +49,8 @@ DR-09  Revision B needed a flag pipeline     high     Revision A carries the fla
        synthesis removes
 DR-10  The north row did not fit with keys   medium   Key pairs packed outward      First floorplan run and the
        above their bodies                             within about 50 um            floorplan check
-DR-11  Output budgets seemed to leave no     medium   Port registers balanced       Sign-off clocks check (not
-       room for clock insertion delay                 within 30 ps of the mean      run yet)
+DR-11  Output budgets seemed to leave no     medium   Port registers balanced       Sign-off clocks check, run
+       room for clock insertion delay                 within 30 ps of the mean      full007 (17.4 ps of 41.7)
 DR-12  The estimate summed synthesised       medium   Target in placed instances,   Trial synthesis and first
        cells against a target of placed               BANKS set after the first     placement, runs table
        instances                                      synthesis
@@ -59,10 +59,12 @@ DR-13  A 128-byte command IU used all 8      medium   Command IU of 64 bytes    
 DR-14  The registered free finder gave one   medium   Slots in flight are masked    ``+test=fullbanks``
        slot to two commands when one bank
        had free slots
-DR-15  A fixed spare grid put clusters in    medium   Clusters placed after global  The spare-distance script
-       macros                                         placement                     (not run yet)
-DR-16  About 3,000 SRAM inputs need hold     low      Counted in the estimate and   First routed run's hold
-       buffers at FF                                  in the pin channels           report (not run yet)
+DR-15  A fixed spare grid put clusters in    medium   Clusters placed after global  The floorplan check's spare
+       macros                                         placement                     distance, layout_008 (22.4 um
+                                                                                    of 25)
+DR-16  About 3,000 SRAM inputs need hold     low      Counted in the estimate and   Routed hold of layout_008
+       buffers at FF                                  in the pin channels           (+14.1 ps) and sign-off run
+                                                                                    full007 (+12.9 ps)
 ====== ===================================== ======== ============================= ==============================
 
 3. Second review
