@@ -452,15 +452,16 @@ response on OQ q and free(q) the free elements of OQ q. Every response
 therefore finds its elements, and a full OQ never stops completions or other
 queues. A response is written when free(q) >= n(q). TMF responses have their
 own request and space check. A response whose OQ lacks space waits in the
-poster's staging without stopping the completion link or other OQs.
+poster's staging without stopping the completion link or other OQs, and is
+tried again at the next consumer doorbell of its OQ. A consumer doorbell
+that arrives while the response's space is checked, up to and including the
+cycle in which it is found short of space, retries it at once.
 
 Revision B writes a normal response only when at least two elements stay
 free after it, free(q) >= n(q) + 2, and keeps the last two for TMF responses.
 Under revision B every OQ must therefore hold at least n(q) + 3 elements, or
 its responses can wait for ever. At most two responses of one OQ (one when
-n(q) is 2 or more) can then wait for the reserve. A consumer doorbell of the
-OQ that arrives in the cycle in which a normal response is found short of
-space retries that response.
+n(q) is 2 or more) can then wait for the reserve.
 
 5.5 Interrupts
 --------------

@@ -346,14 +346,14 @@ module resp_poster
 
         if (respond & ~fast_start & (task_slot_stage[2] == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b1;
-        else if (park & kicked & (park_slot == SLOT_BITS'(s)))
+        else if (park & kicked_next & (park_slot == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b1;
         else if (kick_valid & slot_waiting[s] & (slot_queue[s] == kick_queue))
           slot_pending[s] <= 1'b1;
         else if (pending_start & (pending_pick == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b0;
 
-        if (park & ~kicked & (park_slot == SLOT_BITS'(s)))
+        if (park & ~kicked_next & (park_slot == SLOT_BITS'(s)))
           slot_waiting[s] <= 1'b1;
         else if (kick_valid & (slot_queue[s] == kick_queue))
           slot_waiting[s] <= 1'b0;
@@ -860,15 +860,17 @@ module resp_poster
   assign request_taken = request_valid & wr_ready;
   assign wb_taken    = (engine == WRITE_BACK) & job_space & wr_ready;
 
-  // A doorbell of the queue after the start may have brought the space that
+  // A doorbell of the queue from the start on may have brought the space that
   // the check missed, so such a response is tried again instead of parked.
+  // The park reads the next value, which includes a doorbell in its own cycle.
   logic kicked;
+  logic kicked_next;
+
+  assign kicked_next = start ? kick_valid & (kick_queue == start_queue)
+                             : kicked | (kick_valid & (kick_queue == post_queue));
 
   always_ff @(posedge clk) begin
-    if (start)
-      kicked <= kick_valid & (kick_queue == start_queue);
-    else
-      kicked <= kicked | (kick_valid & (kick_queue == post_queue));
+    kicked <= kicked_next;
   end
 
   assign park      = park_valid & ~post_tmf;
@@ -962,7 +964,7 @@ module resp_poster
       tmf_blocked <= 1'b0;
       tmf_busy    <= 1'b0;
     end else begin
-      if (park_valid & post_tmf & ~kicked)
+      if (park_valid & post_tmf & ~kicked_next)
         tmf_blocked <= 1'b1;
       else if (kick_valid & (kick_queue == tmf_resp_queue))
         tmf_blocked <= 1'b0;
