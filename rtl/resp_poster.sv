@@ -346,14 +346,14 @@ module resp_poster
 
         if (respond & ~fast_start & (task_slot_stage[2] == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b1;
-        else if (park & kicked_next & (park_slot == SLOT_BITS'(s)))
+        else if (park & kicked_park & (park_slot == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b1;
         else if (kick_valid & slot_waiting[s] & (slot_queue[s] == kick_queue))
           slot_pending[s] <= 1'b1;
         else if (pending_start & (pending_pick == SLOT_BITS'(s)))
           slot_pending[s] <= 1'b0;
 
-        if (park & ~kicked_next & (park_slot == SLOT_BITS'(s)))
+        if (park & ~kicked_park & (park_slot == SLOT_BITS'(s)))
           slot_waiting[s] <= 1'b1;
         else if (kick_valid & (slot_queue[s] == kick_queue))
           slot_waiting[s] <= 1'b0;
@@ -862,15 +862,18 @@ module resp_poster
 
   // A doorbell of the queue from the start on may have brought the space that
   // the check missed, so such a response is tried again instead of parked.
-  // The park reads the next value, which includes a doorbell in its own cycle.
+  // The park also counts a doorbell in its own cycle. It leaves out the start
+  // term of the register's next value, because a park never meets a start.
   logic kicked;
-  logic kicked_next;
+  logic kicked_park;
 
-  assign kicked_next = start ? kick_valid & (kick_queue == start_queue)
-                             : kicked | (kick_valid & (kick_queue == post_queue));
+  assign kicked_park = kicked | (kick_valid & (kick_queue == post_queue));
 
   always_ff @(posedge clk) begin
-    kicked <= kicked_next;
+    if (start)
+      kicked <= kick_valid & (kick_queue == start_queue);
+    else
+      kicked <= kicked_park;
   end
 
   assign park      = park_valid & ~post_tmf;
@@ -964,7 +967,7 @@ module resp_poster
       tmf_blocked <= 1'b0;
       tmf_busy    <= 1'b0;
     end else begin
-      if (park_valid & post_tmf & ~kicked_next)
+      if (park_valid & post_tmf & ~kicked_park)
         tmf_blocked <= 1'b1;
       else if (kick_valid & (kick_queue == tmf_resp_queue))
         tmf_blocked <= 1'b0;
