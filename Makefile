@@ -16,6 +16,7 @@ include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/ci_gates.mk
+include eco/eco.mk
 
 .PHONY: all lint bench mutants ci signoff handoff clean
 

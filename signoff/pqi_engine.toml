@@ -115,67 +115,67 @@ reason = "FIFO entries, read only once the synchronised write pointer shows them
 
 # One VDD and one VSS bump in each 50 um cell of the bump array, the array
 # centred on the die, each fed on the M9 strap of its rail nearest the bump.
-# Made by scripts/bump_sources.py from the placed DEF; the die is
-# 340.38 x 172.19 um.
+# Made by scripts/bump_sources.py from the final DEF; the die is
+# 341.092 x 172.546 um.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 6.852, 11.096],
-  ["M9", 57.252, 11.096],
-  ["M9", 107.652, 11.096],
-  ["M9", 158.052, 11.096],
-  ["M9", 208.452, 11.096],
-  ["M9", 258.852, 11.096],
-  ["M9", 309.252, 11.096],
-  ["M9", 6.852, 61.096],
-  ["M9", 57.252, 61.096],
-  ["M9", 107.652, 61.096],
-  ["M9", 158.052, 61.096],
-  ["M9", 208.452, 61.096],
-  ["M9", 258.852, 61.096],
-  ["M9", 309.252, 61.096],
-  ["M9", 6.852, 111.096],
-  ["M9", 57.252, 111.096],
-  ["M9", 107.652, 111.096],
-  ["M9", 158.052, 111.096],
-  ["M9", 208.452, 111.096],
-  ["M9", 258.852, 111.096],
-  ["M9", 309.252, 111.096],
-  ["M9", 6.852, 161.096],
-  ["M9", 57.252, 161.096],
-  ["M9", 107.652, 161.096],
-  ["M9", 158.052, 161.096],
-  ["M9", 208.452, 161.096],
-  ["M9", 258.852, 161.096],
-  ["M9", 309.252, 161.096],
+  ["M9", 6.852, 11.273],
+  ["M9", 57.252, 11.273],
+  ["M9", 107.652, 11.273],
+  ["M9", 158.052, 11.273],
+  ["M9", 208.452, 11.273],
+  ["M9", 258.852, 11.273],
+  ["M9", 309.252, 11.273],
+  ["M9", 6.852, 61.273],
+  ["M9", 57.252, 61.273],
+  ["M9", 107.652, 61.273],
+  ["M9", 158.052, 61.273],
+  ["M9", 208.452, 61.273],
+  ["M9", 258.852, 61.273],
+  ["M9", 309.252, 61.273],
+  ["M9", 6.852, 111.273],
+  ["M9", 57.252, 111.273],
+  ["M9", 107.652, 111.273],
+  ["M9", 158.052, 111.273],
+  ["M9", 208.452, 111.273],
+  ["M9", 258.852, 111.273],
+  ["M9", 309.252, 111.273],
+  ["M9", 6.852, 161.273],
+  ["M9", 57.252, 161.273],
+  ["M9", 107.652, 161.273],
+  ["M9", 158.052, 161.273],
+  ["M9", 208.452, 161.273],
+  ["M9", 258.852, 161.273],
+  ["M9", 309.252, 161.273],
 ]
 sources.VSS = [
-  ["M9", 32.052, 11.096],
-  ["M9", 82.452, 11.096],
-  ["M9", 132.852, 11.096],
-  ["M9", 183.252, 11.096],
-  ["M9", 233.652, 11.096],
-  ["M9", 284.052, 11.096],
-  ["M9", 334.452, 11.096],
-  ["M9", 32.052, 61.096],
-  ["M9", 82.452, 61.096],
-  ["M9", 132.852, 61.096],
-  ["M9", 183.252, 61.096],
-  ["M9", 233.652, 61.096],
-  ["M9", 284.052, 61.096],
-  ["M9", 334.452, 61.096],
-  ["M9", 32.052, 111.096],
-  ["M9", 82.452, 111.096],
-  ["M9", 132.852, 111.096],
-  ["M9", 183.252, 111.096],
-  ["M9", 233.652, 111.096],
-  ["M9", 284.052, 111.096],
-  ["M9", 334.452, 111.096],
-  ["M9", 32.052, 161.096],
-  ["M9", 82.452, 161.096],
-  ["M9", 132.852, 161.096],
-  ["M9", 183.252, 161.096],
-  ["M9", 233.652, 161.096],
-  ["M9", 284.052, 161.096],
-  ["M9", 334.452, 161.096],
+  ["M9", 32.052, 11.273],
+  ["M9", 82.452, 11.273],
+  ["M9", 132.852, 11.273],
+  ["M9", 183.252, 11.273],
+  ["M9", 233.652, 11.273],
+  ["M9", 284.052, 11.273],
+  ["M9", 334.452, 11.273],
+  ["M9", 32.052, 61.273],
+  ["M9", 82.452, 61.273],
+  ["M9", 132.852, 61.273],
+  ["M9", 183.252, 61.273],
+  ["M9", 233.652, 61.273],
+  ["M9", 284.052, 61.273],
+  ["M9", 334.452, 61.273],
+  ["M9", 32.052, 111.273],
+  ["M9", 82.452, 111.273],
+  ["M9", 132.852, 111.273],
+  ["M9", 183.252, 111.273],
+  ["M9", 233.652, 111.273],
+  ["M9", 284.052, 111.273],
+  ["M9", 334.452, 111.273],
+  ["M9", 32.052, 161.273],
+  ["M9", 82.452, 161.273],
+  ["M9", 132.852, 161.273],
+  ["M9", 183.252, 161.273],
+  ["M9", 233.652, 161.273],
+  ["M9", 284.052, 161.273],
+  ["M9", 334.452, 161.273],
 ]

@@ -1,0 +1,355 @@
+# ============================================================================
+# eco_revb.tcl : revision B from spare cells on revision A's layout
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(ECO_START_ODB)
+read_sdc $::env(ECO_START_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set changes [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : "abort reserve"}]
+foreach change $changes {
+  if {$change ni {abort reserve}} { error "eco: no change named $change" }
+}
+
+# ----------------------------------------------------------------------------
+# Revision A as found
+# ----------------------------------------------------------------------------
+
+# Names come with or without escaped brackets, and registers carry the
+# synthesis suffix after a dollar sign
+proc plain_name {object} {
+  string map {\\ ""} [$object getName]
+}
+
+set places {}
+set registers {}
+set spares {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  dict set places [$inst getName] [list [$master getName] [$box xMin] [$box yMin] [$inst getOrient]]
+  set name [plain_name $inst]
+  if {[string match spare_* $name]} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} { set output [$inst findITerm QN] }
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} { lappend spares $inst }
+  } elseif {[$inst findITerm CLK] ne "NULL"} {
+    dict set registers [lindex [split $name \$] 0] $inst
+  }
+}
+set instances_before [dict size $places]
+puts "eco: [dict size $registers] registers, [llength $spares] free spare cells"
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "eco: register $name is not in the layout"
+  }
+  dict get $::registers $name
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Spares and pins
+# ----------------------------------------------------------------------------
+
+set touched_nets {}
+set touched_cells {}
+set spare_use {}
+set before_nets {}
+set after_nets {}
+
+proc touch {net inst} {
+  if {$net ne "NULL"} { dict set ::touched_nets [$net getName] $net }
+  dict set ::touched_cells $::change [$inst getName] 1
+}
+
+# The free spare of a master with the least wire to the cells it joins,
+# counted as the sum of distances between centres. A spare gate is
+# dont_touch in the layout, so the flag is taken off for the edit and set
+# again after it.
+proc take_spare {master anchors} {
+  set best ""
+  set best_distance 0
+  foreach inst $::spares {
+    if {[[$inst getMaster] getName] ne $master} continue
+    lassign [centre $inst] spare_x spare_y
+    set distance 0
+    foreach anchor $anchors {
+      lassign [centre $anchor] x y
+      incr distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no free spare $master" }
+  set ::spares [lsearch -all -inline -not -exact $::spares $best]
+  dict set ::spare_use [$best getName] [$best isDoNotTouch]
+  $best setDoNotTouch 0
+  puts [format "eco: %s takes %s (%s), %.1f um from the %d cells it joins" $::change [$best getName] $master \
+    [expr {double($best_distance) / $::dbu}] [llength $anchors]]
+  return $best
+}
+
+# Pin moves, both nets marked for routing
+proc repin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet] $inst
+  $iterm disconnect
+  $iterm connect $net
+  touch $net $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block "eco_revb_$name"]
+  $net setSigType SIGNAL
+  return $net
+}
+
+# The output of a register with its sense: QN gives the complement. An
+# output that nothing reads gets a net of its own.
+proc register_output {inst} {
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [new_net "[string map {. _ [ _ ] _} [lindex [split [plain_name $inst] \$] 0]]_$pin"]
+      $iterm connect $net
+      touch $net $inst
+    }
+    return [list $net [expr {$pin eq "QN"}]]
+  }
+  error "eco: [$inst getName] has no Q or QN"
+}
+
+# A signal in the sense asked for, through a spare inverter where needed
+proc sensed {inst want_complement anchors name} {
+  lassign [register_output $inst] net complement
+  if {$complement == $want_complement} { return $net }
+  set inverter [take_spare INVx1_ASAP7_75t_R [concat [list $inst] $anchors]]
+  set output [new_net $name]
+  repin $inverter A $net
+  repin $inverter Y $output
+  return $output
+}
+
+# Both senses of a register's output: the Q or QN net, and the nets of
+# inverters that it drives
+proc output_nets {inst} {
+  set true {}
+  set complement {}
+  foreach pin {Q QN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$pin eq "Q"} { lappend true $net } else { lappend complement $net }
+    foreach load [$net getITerms] {
+      if {![string match INV* [[[$load getInst] getMaster] getName]]} continue
+      set inverted [[[$load getInst] findITerm Y] getNet]
+      if {$inverted eq "NULL"} continue
+      if {$pin eq "Q"} { lappend complement $inverted } else { lappend true $inverted }
+    }
+  }
+  list $true $complement
+}
+
+# Worst setup and hold slack of paths through a net, on extracted wires
+proc report_through {when nets} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  foreach name $nets {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -through [get_nets $name] -path_delay $delay -sort_by_slack] 0]
+      if {$path eq ""} { error "eco: no $delay path through $name" }
+      puts [format "eco: %s %s slack %s ps through %s, at %s" $when $delay [sta::format_time [$path slack] 1] \
+        $name [get_full_name [$path pin]]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Change 1: a committed completion keeps its own status
+# ----------------------------------------------------------------------------
+
+# cpl_body_abort takes lookup2_abort & ~lookup2_committed from a spare OA21
+# before its D pin, whose A2 stays on the cluster's tie-low net
+if {"abort" in $changes} {
+  set abort_register     [register u_bank_xbar.cpl_body_abort]
+  set committed_register [register u_bank_xbar.lookup2_committed]
+  set abort_net [[$abort_register findITerm D] getNet]
+  set abort_driver ""
+  foreach iterm [$abort_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set abort_driver [$iterm getInst] }
+  }
+  lappend before_nets [$abort_net getName]
+}
+
+# ----------------------------------------------------------------------------
+# Change 2: two outbound elements kept for TMF responses
+# ----------------------------------------------------------------------------
+
+# space_ok takes & reserve_room. Synthesis folded space_ok into the one gate
+# that reads both ~free_after[12] and seg_enable, where ~first_segment joins
+# it for the request and park conditions. That gate's seg_enable pin takes
+# seg_enable & reserve_room instead, from a spare NOR2 of the two QN
+# outputs.
+if {"reserve" in $changes} {
+  set sign_register   [register u_resp_poster.free_after\[12\]]
+  set enable_register [register u_resp_poster.seg_enable]
+  set room_register   [register u_resp_poster.reserve_room]
+
+  set not_full_nets [lindex [output_nets $sign_register] 1]
+  set enable_nets   [lindex [output_nets $enable_register] 0]
+  set joins {}
+  foreach net $not_full_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} continue
+      foreach other [$inst getITerms] {
+        if {[$other getIoType] eq "INPUT" && [$other getNet] in $enable_nets} {
+          lappend joins $other
+        }
+      }
+    }
+  }
+  if {[llength $joins] != 1} {
+    error "eco: [llength $joins] gates read both ~free_after\[12\] and seg_enable, one expected"
+  }
+  set enable_pin  [lindex $joins 0]
+  set join        [$enable_pin getInst]
+  set join_output [[$join findITerm Y] getNet]
+  puts "eco: space check in [$join getName] ([[$join getMaster] getName]),\
+    seg_enable on [[$enable_pin getMTerm] getName]"
+  lappend before_nets [$join_output getName]
+}
+
+# ----------------------------------------------------------------------------
+# Timing of revision A
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+report_through before $before_nets
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+if {"abort" in $changes} {
+  set change  abort
+  set anchors [list $abort_register $abort_driver $committed_register]
+  set not_committed [sensed $committed_register 1 $anchors committed_n]
+  set gate [take_spare OA21x2_ASAP7_75t_R $anchors]
+  set report_net [new_net abort_report]
+  repin $gate A1 $abort_net
+  repin $gate B $not_committed
+  repin $gate Y $report_net
+  repin $abort_register D $report_net
+  lappend after_nets [$report_net getName]
+}
+
+if {"reserve" in $changes} {
+  set change  reserve
+  set anchors [list $enable_register $room_register $join]
+  set enable_n [sensed $enable_register 1 $anchors enable_n]
+  set room_n   [sensed $room_register 1 $anchors room_n]
+  set gate [take_spare NOR2x1_ASAP7_75t_R $anchors]
+  set space_net [new_net space_room]
+  repin $gate A $enable_n
+  repin $gate B $room_n
+  repin $gate Y $space_net
+  repin $join [[$enable_pin getMTerm] getName] $space_net
+  lappend after_nets [$space_net getName] [$join_output getName]
+}
+
+# ----------------------------------------------------------------------------
+# Gate counts
+# ----------------------------------------------------------------------------
+
+set limit 30
+set over 0
+foreach change $changes {
+  set cells [dict keys [dict get $touched_cells $change]]
+  set used [llength [lsearch -all -glob [lmap cell $cells {string map {\\ ""} $cell}] spare_*]]
+  puts [format "eco: change %s touches %d gates, %d spare and %d repinned" \
+    $change [llength $cells] $used [expr {[llength $cells] - $used}]]
+  if {[llength $cells] > $limit} { incr over }
+}
+if {$over} { error "eco: a change touches more than $limit gates" }
+
+dict for {name flag} $spare_use {
+  [$block findInst $name] setDoNotTouch $flag
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Wires of every net whose pins changed go, and the router draws them anew
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched_nets] nets to route again"
+
+global_route -end_incremental
+
+# Antennas take metal bridges only: the respin adds no cell
+detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Checks against revision A
+# ----------------------------------------------------------------------------
+
+set moved 0
+set instances_after 0
+foreach inst [$block getInsts] {
+  incr instances_after
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+  if {![dict exists $places $name] || [dict get $places $name] ne $now} {
+    incr moved
+    puts "eco: $name differs from revision A"
+  }
+}
+puts "eco: $instances_after instances (revision A $instances_before), $moved added, moved or resized"
+if {$moved || $instances_after != $instances_before} { error "eco: cells changed" }
+
+# A check of the whole layout, not only of the last route's windows
+set report $::env(REPORTS_DIR)/6_eco_drc_check.rpt
+detailed_route -check_only -output_drc $report
+set file [open $report]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "eco: $violations router violations"
+if {$violations} { error "eco: the router left violations, see $report" }
+
+# ----------------------------------------------------------------------------
+# Timing of revision B
+# ----------------------------------------------------------------------------
+
+report_through after $after_nets
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_def $::env(RESULTS_DIR)/6_1_eco.def
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/6_1_eco.v
