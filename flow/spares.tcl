@@ -63,6 +63,46 @@ foreach cell [lsort [array names count]] {
   lappend places [list [expr {$sum_x($cell) / $count($cell)}] [expr {$sum_y($cell) / $count($cell)}]]
 }
 
+# Flops crowded to one side of a grid cell can leave others more than 21 um
+# from its middle. Such flops get a cluster at the middle of the far flops
+# around the first of them, until every flop is within 20 um of a place;
+# legalisation spreads a cluster by a few um.
+set reach [expr {20.0 * $dbu}]
+
+proc far_flops {flops places reach} {
+  set far {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set near 0
+    foreach place $places {
+      if {hypot($x - [lindex $place 0], $y - [lindex $place 1]) <= $reach} { set near 1; break }
+    }
+    if {!$near} { lappend far [list $x $y] }
+  }
+  return $far
+}
+
+set far [far_flops $flops $places $reach]
+while {[llength $far]} {
+  lassign [lindex $far 0] seed_x seed_y
+  set far_x 0.0
+  set far_y 0.0
+  set far_count 0
+  foreach point $far {
+    lassign $point x y
+    if {hypot($x - $seed_x, $y - $seed_y) > $reach} continue
+    set far_x [expr {$far_x + $x}]
+    set far_y [expr {$far_y + $y}]
+    incr far_count
+  }
+  lappend places [list [expr {$far_x / $far_count}] [expr {$far_y / $far_count}]]
+  puts [format "spares: a cluster for %d flops more than 20 um from the others, at (%.1f, %.1f) um" \
+    $far_count [expr {$far_x / $far_count / $dbu}] [expr {$far_y / $far_count / $dbu}]]
+  set far [far_flops $flops $places $reach]
+}
+
 # Extra clusters beside the poster's space check and status logic, where
 # the changes of a later revision are most likely.
 set poster_x 0
