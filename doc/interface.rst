@@ -457,6 +457,14 @@ tried again at the next consumer doorbell of its OQ. A consumer doorbell
 that arrives while the response's space is checked, up to and including the
 cycle in which it is found short of space, retries it at once.
 
+The host must move an OQ's consumer index forward only, over elements that
+it has read. An index that steps back is taken as a step forward by the
+difference modulo the ring size. The space check then sees the OQ fuller or
+emptier than it is, and admission counts elements that are not free until
+the queue pair is disabled and set up again. With the index moved forward
+only, admission leaves every normal response of revision A its elements, so
+such a response waits for space only after an index that stepped back.
+
 Revision B writes a normal response only when at least two elements stay
 free after it, free(q) >= n(q) + 2, and keeps the last two for TMF responses.
 Under revision B every OQ must therefore hold at least n(q) + 3 elements, or

@@ -649,10 +649,167 @@ module test_program
       fail($sformatf("ERROR_COUNTS unknown IUs %0d, expected %0d", value[31:16], exp_unknown));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Consumer doorbells against the space check
+  // --------------------------------------------------------------------------
+
+  realtime clk_rise;
+  realtime clk_period = 1.0;
+  realtime pcie_rise;
+  realtime pcie_period = 1.0;
+
+  always @(posedge clk) begin
+    clk_period = $realtime - clk_rise;
+    clk_rise   = $realtime;
+  end
+
+  always @(posedge pcie_clk) begin
+    pcie_period = $realtime - pcie_rise;
+    pcie_rise   = $realtime;
+  end
+
+  // The host reads every published element of OQ q
+  task automatic read_oq(int q);
+    oq_ci[q] = (oq_ci[q] + oq_unread[q]) % oq[q].size;
+    oq_unread[q] = 0;
+    ring_oq(q);
+    while (oq_ci_sent[q] != oq_ci[q])
+      @(posedge clk);
+  endtask
+
+  // A stale consumer index, one element beyond the PI, which the engine
+  // takes as a full OQ. Admission reserves the elements of every response,
+  // so in revision A only such a doorbell makes a response wait for space.
+  task automatic ring_stale(int q);
+    int index;
+    index = (oq_pi[q] + 1) % oq[q].size;
+    db_queue.push_back('{outbound: 1, queue: q, index: index, seq: 0});
+    while (oq_ci_sent[q] != index)
+      @(posedge clk);
+
+    // Past the crossing
+    wait_cycles(30);
+  endtask
+
+  // Rings the consumer doorbell of OQ q so that its sideband handshake comes
+  // offset cycles after the completion handshake of held task s. The
+  // handshake is put in the middle of a clk cycle, where the crossing takes
+  // the same number of cycles at every step. Counted in clk cycles alone,
+  // the handshake would move over the 1 ns grid of pcie_clk and miss one
+  // offset in six.
+  task automatic ring_after_completion(int q, int s, int offset);
+    localparam int LEAD = 40;
+    realtime since;
+    realtime ahead;
+    realtime phase;
+    longint  handshake;
+
+    // First pcie_clk edge that puts the handshake mid-cycle
+    forever begin
+      @(posedge pcie_clk);
+      since = $realtime - clk_rise;
+      ahead = since + real'(LEAD + 2) * pcie_period;
+      phase = ahead - clk_period * $floor(ahead / clk_period);
+      if (since > 0.1 * clk_period && since < 0.8 * clk_period &&
+          phase > 0.25 * clk_period && phase < 0.75 * clk_period)
+        break;
+    end
+    #(0.05);
+    handshake = cycle + longint'($floor(ahead / clk_period));
+
+    // The FTL presents a due completion at the next edge, taken one later
+    set_due(s, handshake - longint'(offset) - 1);
+    // Just after an edge, so that the host driver takes it at the next
+    repeat (LEAD)
+      @(posedge pcie_clk);
+    #(0.05);
+    ring_oq(q);
+  endtask
+
+  // A response waits on OQ 6, short of space, until the doorbell that frees
+  // the OQ. The completion of held task s leads to the space check of
+  // response r: s itself, or a task that the TMF r has marked on pair 7.
+  task automatic sweep_doorbell(bit tmf, int first, int last);
+    // With space, the PI write-back of the response follows the later of
+    // the two handshakes by 20 to 25 cycles (crossing, space check, data and
+    // write-back). A lost retry waits for ever, so 100 cycles tells the two
+    // apart.
+    localparam int RETRY_BOUND = 100;
+    string kind;
+    int    start_errors;
+    kind = tmf ? "TMF" : "command";
+    start_errors = errors;
+    for (int offset = first; offset <= last; offset++) begin
+      int     s;
+      int     r;
+      int     waited;
+      longint db_cycle;
+      longint later;
+
+      // Held task, and the response that will wait
+      if (tmf) begin
+        s = submit_command(7, 21);
+        ring_iq(7);
+        wait_state(s, ST_FETCHED, 1000, "doorbell sweep, marked task");
+        r = submit_tmf(6, 21, TMF_LUN_RESET, 0);
+        ring_iq(6);
+        wait_state(r, ST_COMPLETED, 2000, "doorbell sweep, TMF scan");
+      end else begin
+        s = submit_command(6, 3);
+        r = s;
+        ring_iq(6);
+        wait_state(s, ST_FETCHED, 1000, "doorbell sweep, command");
+      end
+      if (errors > start_errors)
+        return;
+      ring_stale(6);
+      ring_after_completion(6, s, offset);
+
+      // Both handshakes
+      waited = 0;
+      while ((oq_ci_sent[6] != oq_ci[6] || ius[s].cpl_cycle == NEVER) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 200) begin
+        fail($sformatf("doorbell sweep: no completion of IU %0d or no doorbell of OQ 6", s));
+        return;
+      end
+      db_cycle = last_db_cycle;
+      if (db_cycle - ius[s].cpl_cycle != offset)
+        fail($sformatf("doorbell sweep, offset %0d: doorbell taken %0d cycles after the completion",
+                       offset, db_cycle - ius[s].cpl_cycle));
+
+      // The waiting response
+      later = db_cycle > ius[s].cpl_cycle ? db_cycle : ius[s].cpl_cycle;
+      while (ius[r].state != ST_RESPONDED && cycle < later + RETRY_BOUND)
+        @(posedge clk);
+      if (ius[r].state != ST_RESPONDED) begin
+        fail($sformatf("doorbell sweep, offset %0d: %s response of IU %0d not written within %0d cycles of the consumer doorbell that frees OQ 6",
+                       offset, kind, r, RETRY_BOUND));
+        ring_oq(6);
+        wait_state(r, ST_RESPONDED, RETRY_BOUND, "doorbell sweep, second doorbell");
+        $display("note: %s response of IU %0d written after a second doorbell", kind, r);
+      end
+
+      // The host reads both OQs
+      if (tmf)
+        wait_state(s, ST_RESPONDED, RETRY_BOUND, "doorbell sweep, marked task");
+      read_oq(6);
+      if (tmf)
+        read_oq(7);
+      wait_cycles(10);
+      if (errors > start_errors)
+        return;
+    end
+  endtask
+
   // A full OQ never blocks other queues or completions
   task automatic test_oqfull();
     int start_count [NQ];
     int during;
+    int drop_saved;
+    int scan_saved;
     setup_pair(0, 32, 64, 0, 8, 64, 0);
     setup_pair(1, 32, 64, 0, 13, 16, 0);
     for (int q = 2; q < 6; q++)
@@ -691,6 +848,33 @@ module test_program
     traffic_on = 0;
     tmf_keep = 0;
     wait_idle(20000, "oqfull traffic");
+
+    // A consumer doorbell swept across the space check of a waiting
+    // response, normal and TMF
+    quiet_bus();
+    setup_pair(6, 16, 64, 0, 4, 64, 0, 1, 0, 1);
+    setup_pair(7, 16, 64, 0, 64, 64, 0, 1, 0, 1);
+    cfg_sync();
+    oq_stall[6] = 1;
+    oq_stall[7] = 1;
+    drop_saved = drop_pct;
+    scan_saved = scan_cpl_pct;
+    ftl_hold = 1;
+    drop_pct = 0;
+    scan_cpl_pct = 0;
+    sweep_doorbell(0, -8, 23);
+    sweep_doorbell(1, -8, 23);
+    ftl_hold = 0;
+    drop_pct = drop_saved;
+    scan_cpl_pct = scan_saved;
+    oq_stall[6] = 0;
+    oq_stall[7] = 0;
+    wait_idle(3000, "doorbell sweep");
+
+    // The room count took every stale doorbell as a wrap of OQ 6, so the
+    // pair is disabled before it is set up again
+    disable_pair(6);
+    cfg_sync();
 
     // Every pair in turn: a context read as the last configuration access
     // before the first doorbell, then exact admission into a 4-element OQ
