@@ -165,6 +165,32 @@ proc output_nets {inst} {
   list $true $complement
 }
 
+# Combinational cells in the fan-in of a net, back to registers, macros and
+# ports
+proc fanin_cone {net} {
+  set cone {}
+  set seen {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      dict set cone [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        set source [$input getNet]
+        if {[$input getIoType] ne "INPUT" || $source eq "NULL"} continue
+        if {[$source getSigType] in {POWER GROUND}} continue
+        lappend todo $source
+      }
+    }
+  }
+  return $cone
+}
+
 # Worst setup and hold slack of paths through a net, on extracted wires
 proc report_through {when nets} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
@@ -199,40 +225,46 @@ if {"abort" in $changes} {
 # Change 2: two outbound elements kept for TMF responses
 # ----------------------------------------------------------------------------
 
-# space_ok takes & reserve_room. Synthesis folded space_ok into the one gate
-# that reads both ~free_after[12] and seg_enable, where ~first_segment joins
-# it for the request and park conditions. That gate's seg_enable pin takes
-# seg_enable & reserve_room instead, from a spare NOR2 of the two QN
-# outputs.
+# space_ok takes & reserve_room. In the RTL seg_enable is read by the space
+# check alone, so every logic load of its output outside the register's own
+# hold loop moves to seg_enable & reserve_room in the same sense: a spare
+# NOR2 of the two QN outputs gives the product, and a spare inverter its
+# complement for loads of QN. The hold loop and the scan input stay.
 if {"reserve" in $changes} {
-  set sign_register   [register u_resp_poster.free_after\[12\]]
   set enable_register [register u_resp_poster.seg_enable]
   set room_register   [register u_resp_poster.reserve_room]
 
-  set not_full_nets [lindex [output_nets $sign_register] 1]
-  set enable_nets   [lindex [output_nets $enable_register] 0]
-  set joins {}
-  foreach net $not_full_nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      if {[$inst findITerm CLK] ne "NULL"} continue
-      foreach other [$inst getITerms] {
-        if {[$other getIoType] eq "INPUT" && [$other getNet] in $enable_nets} {
-          lappend joins $other
-        }
-      }
+  lassign [register_output $enable_register] enable_output enable_complement
+  if {!$enable_complement} { error "eco: seg_enable has no QN output" }
+  set enable_d    [[$enable_register findITerm D] getNet]
+  set enable_cone [fanin_cone $enable_d]
+  set enable_loads {}
+  foreach iterm [$enable_output getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {$pin ne "SI"} { error "eco: seg_enable reaches [$inst getName]/$pin" }
+      continue
     }
+    if {[dict exists $enable_cone [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      foreach next [$output getITerms] {
+        if {[$next getIoType] ne "INPUT"} continue
+        set next_inst [$next getInst]
+        if {$next_inst eq $enable_register && [[$next getMTerm] getName] eq "D"} continue
+        if {[dict exists $enable_cone [$next_inst getName]]} continue
+        error "eco: [$inst getName] holds seg_enable and also feeds [$next_inst getName]"
+      }
+      puts "eco: [$inst getName]/$pin holds seg_enable, stays"
+      continue
+    }
+    lappend enable_loads [list $inst $pin]
+    puts "eco: space check reads ~seg_enable at [$inst getName]/$pin ([[$inst getMaster] getName])"
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend before_nets [[$output getNet] getName] }
   }
-  if {[llength $joins] != 1} {
-    error "eco: [llength $joins] gates read both ~free_after\[12\] and seg_enable, one expected"
-  }
-  set enable_pin  [lindex $joins 0]
-  set join        [$enable_pin getInst]
-  set join_output [[$join findITerm Y] getNet]
-  puts "eco: space check in [$join getName] ([[$join getMaster] getName]),\
-    seg_enable on [[$enable_pin getMTerm] getName]"
-  lappend before_nets [$join_output getName]
+  if {![llength $enable_loads]} { error "eco: no logic load of seg_enable" }
 }
 
 # ----------------------------------------------------------------------------
@@ -264,16 +296,24 @@ if {"abort" in $changes} {
 
 if {"reserve" in $changes} {
   set change  reserve
-  set anchors [list $enable_register $room_register $join]
-  set enable_n [sensed $enable_register 1 $anchors enable_n]
-  set room_n   [sensed $room_register 1 $anchors room_n]
+  set anchors [concat [list $enable_register $room_register] [lmap load $enable_loads {lindex $load 0}]]
+  set room_n  [sensed $room_register 1 $anchors room_n]
   set gate [take_spare NOR2x1_ASAP7_75t_R $anchors]
   set space_net [new_net space_room]
-  repin $gate A $enable_n
+  repin $gate A $enable_output
   repin $gate B $room_n
   repin $gate Y $space_net
-  repin $join [[$enable_pin getMTerm] getName] $space_net
-  lappend after_nets [$space_net getName] [$join_output getName]
+  set inverter [take_spare INVx1_ASAP7_75t_R [concat [list $gate] [lmap load $enable_loads {lindex $load 0}]]]
+  set space_n [new_net space_room_n]
+  repin $inverter A $space_net
+  repin $inverter Y $space_n
+  foreach load $enable_loads {
+    lassign $load inst pin
+    repin $inst $pin $space_n
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend after_nets [[$output getNet] getName] }
+  }
+  lappend after_nets [$space_net getName] [$space_n getName]
 }
 
 # ----------------------------------------------------------------------------

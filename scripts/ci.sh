@@ -48,6 +48,11 @@ step flow-gate-negative make flow-gate-negative
 step equiv_synth make equiv EQUIV_NETLIST=build/flow/synth/pqi_engine.v EQUIV_BUILD=build/checks/equiv-synth EQUIV_BUDGET=1200
 step equiv_routed make equiv EQUIV_NETLIST=build/flow/orfs/results/asap7/pqi_engine/base/6_final.v EQUIV_BUILD=build/checks/equiv-routed EQUIV_BUDGET=1200
 
+# Revision B on revision A's routed layout
+step revb_bench make revb-bench
+step revb make revb
+step revb_check make revb-check
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
