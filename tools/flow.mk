@@ -47,6 +47,7 @@ ifeq ($(LAYOUT_AIM),1)
 LAYOUT_AIM_SETTINGS = PNR_AIM=1 \
                       LAYER_PARASITICS_FILE=$(CURDIR)/tools/hooks/parasitics.tcl \
                       POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/route_repair.tcl \
+                      ROUTE_SETUP_MARGIN=10 \
                       ROUTE_HOLD_MARGIN=5
 endif
 
