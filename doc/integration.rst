@@ -88,6 +88,35 @@ responses keep two outbound elements in reserve. Under revision B every OQ
 must hold at least n + 3 elements, where n is the number of elements of one
 response.
 
+Revision B keeps every instance, placement, orientation and the clock tree
+of revision A. Its RTL is revision A's with the patch ``eco/revb.patch``,
+and its layout is built from revision A's routed database by
+``flow/eco_revb.tcl``, which connects spare cells and repins cells and then
+routes the touched nets again. The cells of each change are given below.
+
+========  ===================================================  ===========
+Change    Cells                                                Gates
+========  ===================================================  ===========
+Status    Spare OA21 before the completion's abort register    2
+Reserve   Spare NOR2 and inverter before the space check       3
+========  ===================================================  ===========
+
+The make targets of revision B are given below. Each starts from the
+routed database of revision A in ``build/flow``.
+
+=====================  ==================================================
+Target                 Result
+=====================  ==================================================
+``revb-bench``         The testbench with the revision flag set, on the
+                       patched RTL
+``revb``               Respun database, DEF, netlist and GDS in
+                       ``build/revb``
+``revb-check``         GDS layers against revision A, the frozen check
+                       and equivalence with the patched RTL
+``revb-signoff``       Whole sign-off of revision B
+``revb-handoff``       Hand-off files of revision B (section 7)
+=====================  ==================================================
+
 7. Hand-off files
 =================
 
@@ -145,6 +174,13 @@ applies its own. The following ports have no arcs: ``scan_en`` and
 ``scan_out``, the constant AXI address and ID bits, and the AXI response
 inputs that the block does not read. Scan shift has no timing view. The chip
 times shift paths through the block from the netlist and SPEF.
+
+Without the driving cell, the session that writes the slow view of layout_011
+reads hold slacks down to -10.3 ps at the pass-through inputs
+(``pt_in_enable[28]``), since an ideal input edge comes sooner than the
+driving cell's. Sign-off passes them with its driving cell. The chip must
+give those inputs at least that much driver and wire delay, as the hold
+checks of the view state.
 
 7.3 Spare-cell map
 ------------------

@@ -43,6 +43,14 @@ layout_007 final   final         0.9      0         13.9     none            0  
 layout_008 place   placement     -289.5   -15607    -6.8     n/a             n/a    17577
 layout_008 cts     clock tree    11.0     0         13.9     n/a             n/a    18197
 layout_008 final   final         0.4      0         14.1     none            0      18378
+layout_009 place   placement     -121.6   -3351     -6.4     n/a             n/a    17713
+layout_009 cts     clock tree    2.2      0         13.6     n/a             n/a    18244
+layout_009 final   final         1.2      0         14.0     none            0      18434
+layout_010 place   placement     -132.7   -3595     -6.4     n/a             n/a    17725
+layout_010 cts     clock tree    -0.5     -0.5      13.7     n/a             n/a    18160
+layout_010 final   final         0.7      0         12.4     none            0      18379
+layout_011 final   final         11.6     0         12.4     none            0      18379
+revb_002           respin        11.6     0         12.4     none            0      18379
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -73,7 +81,15 @@ layout_008 final   final         0.4      0         14.1     none            0  
 
 ``layout_008.rst``
     The frozen RTL with the register kept for revision B, the outline fixed
-    and the thread count pinned. The final layout of revision A.
+    and the thread count pinned.
+
+``layout_011.rst``
+    The poster's doorbell retry fixed, a spare cluster added where flops
+    lay too far from one (layout_009) and a setup margin for the repair
+    after routing (layout_010). The final layout of revision A.
+
+``revb_002.rst``
+    Revision B respun on layout_011 from spare cells.
 
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.

@@ -1,5 +1,5 @@
 ..  ==========================================================================
-..  layout_008.rst : final layout of revision A at RTL freeze
+..  layout_008.rst : revision A at RTL freeze
 ..  ==========================================================================
 
 layout_008: revision A at RTL freeze
@@ -76,4 +76,6 @@ Drop at the bumps, flow's activity  3.37% VDD, 4.49% VSS (3%)
 The flow's own drop analysis uses its default activity, under which the
 worst VSS point is one cell in the row at the south edge beside body 3
 (x 271 um, 28.3 mV). Sign-off's drop check uses the workload's activity and
-judges the drop; the whole sign-off of this layout is ``full008``.
+judges the drop. The whole sign-off of this layout, ``full008``, was
+stopped unfinished once the fault of ``layout_010.rst`` was found, and
+layout_010 took its place.
