@@ -50,7 +50,8 @@ DR-09  Revision B needed a flag pipeline     high     Revision A carries the fla
 DR-10  The north row did not fit with keys   medium   Key pairs packed outward      First floorplan run and the
        above their bodies                             within about 50 um            floorplan check
 DR-11  Output budgets seemed to leave no     medium   Port registers balanced       Sign-off clocks check, run
-       room for clock insertion delay                 within 30 ps of the mean      full007 (17.4 ps of 41.7)
+       room for clock insertion delay                 within 30 ps of the mean      full011 (32.2 ps of 41.7,
+                                                                                    over the 30 ps aimed at)
 DR-12  The estimate summed synthesised       medium   Target in placed instances,   Trial synthesis and first
        cells against a target of placed               BANKS set after the first     placement, runs table
        instances                                      synthesis
@@ -62,9 +63,9 @@ DR-14  The registered free finder gave one   medium   Slots in flight are masked
 DR-15  A fixed spare grid put clusters in    medium   Clusters placed after global  The floorplan check's spare
        macros                                         placement                     distance, layout_011 (21.4 um
                                                                                     of 25)
-DR-16  About 3,000 SRAM inputs need hold     low      Counted in the estimate and   Routed hold of layout_008
-       buffers at FF                                  in the pin channels           (+14.1 ps) and sign-off run
-                                                                                    full007 (+12.9 ps)
+DR-16  About 3,000 SRAM inputs need hold     low      Counted in the estimate and   Routed hold of layout_011
+       buffers at FF                                  in the pin channels           (+12.4 ps) and sign-off run
+                                                                                    full011 (+13.0 ps)
 ====== ===================================== ======== ============================= ==============================
 
 3. Second review

@@ -94,8 +94,18 @@ revb_002           respin        11.6     0         12.4     none            0  
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.
 
+``signoff_full011.rst``
+    Whole sign-off of layout_011, the final layout of revision A: SIGNOFF
+    PASS, 28 checks. ``signoff.csv`` holds its recorded figures.
+
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
     RTL with the fetch and poster fixes and the layout_004 scripts: 128,228
     placed cells, SLVT 9.4%, setup -235.3 ps and hold +9.0 ps by the flow's
     timer, no router violation. No record of its own.
+
+``ci_3f7b10d``
+    A dry run of ``.ci/run`` in a fresh clone of commit 3f7b10d with an
+    empty home folder: 16 of 16 steps passed in about 26 minutes, revision
+    B's bench, respin and checks included. The lock step is not applicable
+    in such a clone. No record of its own.
