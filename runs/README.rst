@@ -96,7 +96,11 @@ revb_002           respin        11.6     0         12.4     none            0  
 
 ``signoff_full011.rst``
     Whole sign-off of layout_011, the final layout of revision A: SIGNOFF
-    PASS, 28 checks. ``signoff.csv`` holds its recorded figures.
+    PASS, 28 checks. ``signoff.csv`` holds the recorded figures of both runs.
+
+``signoff_revb_full002.rst``
+    Whole sign-off of revision B on revb_002: SIGNOFF PASS, 29 checks, the
+    frozen check included.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the

@@ -99,8 +99,12 @@ Four-state reset check              passed on the synthesized and final
 Equivalence with the RTL            synthesized and routed netlists proved
                                     equal, 27 s and 25 s
 Drop at the bumps, flow's activity  3.42% VDD, 4.22% VSS (3%)
+Hand-off views                      all written and checked, 2,360 pins,
+                                    4,632 arcs at each corner, 4,368 spare
+                                    and tie cells in the map
 ==================================  ==========================================
 
 As in layout_008, the flow's own drop analysis uses its default activity and
 reads over 3%. Sign-off's drop check uses the workload's activity and judges
-the drop. The whole sign-off of this layout is ``full011``.
+the drop. The whole sign-off of this layout, ``full011``, passed
+(``signoff_full011.rst``).

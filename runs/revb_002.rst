@@ -73,6 +73,10 @@ Same comparison, one flop moved     failed as it must
 Equivalence with the patched RTL    proved, exit 0, 28 s
 Sign-off command, frozen            passed, 7 of 7 items
 Revision B bench                    12 of 12 runs pass
+Hand-off views                      all written and checked, 2,360 pins,
+                                    4,368 spare and tie cells in the map, 3
+                                    of them in use
 ==================================  ==========================================
 
-The whole sign-off of revision B is ``revb_full002``.
+The whole sign-off of revision B, ``revb_full002``, passed
+(``signoff_revb_full002.rst``).

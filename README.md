@@ -12,47 +12,88 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: revision A passes the sign-off command (SIGNOFF PASS, run
-`full007` on layout_007); the final layout of revision A is layout_008, and
-revision B is in progress.** See the table below and `signoff/pending`.
+**Status: both revisions pass the sign-off command. Revision A: SIGNOFF
+PASS, run `full011` on layout_011. Revision B, respun on layout_011 from
+spare cells (revb_002): SIGNOFF PASS, run `revb_full002`, and its GDS
+differs from revision A's only in metal and via layers. Both runs are from
+commit 3f7b10d.** The open items are listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The outline
-was fixed at the freeze: die 341.092 x 172.546 um, core 2.052 2.160 to
-339.066 170.370 um (623 rows of 6,241 sites).
+from a report, a review or a failing test, named in its commit. One change
+followed, for a failing test: a consumer doorbell in the cycle in which a
+response is parked now retries it (commits 56c6953 and 4c23f1f). The
+outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052 2.160
+to 339.066 170.370 um (623 rows of 6,241 sites).
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. `full007` is a
-whole `signoff run` of layout_007 (RTL b949959, flow of commit 88db142, see
-`runs/signoff_full007.rst`); `layout_007` and `layout_008` are the flow's own
-runs (see `runs/layout_006.rst`).
+Each figure names the commit and the run that produced it. `full011` is a
+whole `signoff run` of layout_011 and `revb_full002` one of revision B, each
+from a clean checkout of commit 3f7b10d (`runs/signoff_full011.rst`,
+`runs/signoff_revb_full002.rst`); `layout_011` and `revb_002` are the flow's
+own runs (`runs/layout_011.rst`, `runs/revb_002.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off in both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 88db142, full007 |
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +8.0 ps (sign-off) | 88db142, full007 |
-| Hold at SS, TT and FF | WNS >= 0 | +12.9 ps (sign-off) | 88db142, full007 |
-| Slew, capacitance | Liberty limits | 0 pins over, worst slew 303 ps of 320 | 88db142, full007 |
-| Clock slew at TT | 60 ps | 58.4 ps | 88db142, full007 |
-| Port registers' clock skew, clk | 41.7 ps | 17.4 ps | 88db142, full007 |
-| Static IR drop per rail | at most 3% | 2.39% VDD, 1.80% VSS at the bump points | 88db142, full007 |
-| Power, workload at TT | (figure) | 155 mW | 88db142, full007 |
-| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 88db142, full007 |
-| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 88db142, full007 |
-| Completion to response write | at most 7 cycles | 6 cycles | 88db142, full007 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | 88db142, full007 |
-| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 88db142, full007 |
-| Mutants caught | at least 85% | 29 of 30 (96.7%) | 88db142, full007 |
-| Coverage, lines and branches | at least 90% | 99.1%, 97.9% | 88db142, full007 |
-| Placed instances with spares | about 85,000 | 127,011 at BANKS = 6, **over** | b949959, layout_007 |
-| Synthesized cells | at most 1.5 x 170,000 | 100,289 (sign-off's count) | 88db142, full007 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | b949959, layout_007 |
-| SLVT share of cells | at most 32% | 7.9% | b949959, layout_007 |
-| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 60.1% of the core at the floorplan, 63.4% after placement | 5e390ee, layout_008 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.22%, 22.1 um | b949959, layout_007 |
-| Router violations | 0 | 0 | b949959, layout_007 |
-| Metal-only respin | both revisions signed off | revision B in progress | |
+| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 3f7b10d, full011 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +8.7 ps func, +139.3 ps shift | 3f7b10d, full011 |
+| Hold at SS, TT and FF | WNS >= 0 | +13.0 ps (FF), +28.1 ps at SS | 3f7b10d, full011 |
+| Slew, capacitance | Liberty limits | 0 pins over, worst slew 304 ps of 320 | 3f7b10d, full011 |
+| Clock slew at TT | 60 ps | 50.2 ps | 3f7b10d, full011 |
+| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 32.2 ps, **over the plan's 30 ps** | 3f7b10d, full011 |
+| Static IR drop per rail | at most 3% | 2.34% VDD, 1.78% VSS at the bump points | 3f7b10d, full011 |
+| Power, workload at TT | (figure) | 156.1 mW | 3f7b10d, full011 |
+| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 3f7b10d, full011 |
+| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 3f7b10d, full011 |
+| Completion to response write | at most 7 cycles | 6 cycles | 3f7b10d, full011 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | 3f7b10d, full011 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 3f7b10d, full011 |
+| Mutants caught | at least 85% | 29 of 30 (96.7%) | 3f7b10d, full011 |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.5% | 3f7b10d, full011 |
+| Placed instances with spares | about 85,000 | 127,179 at BANKS = 6, **over** | 3f7b10d, layout_011 |
+| Synthesized cells | at most 1.5 x 170,000 | 101,138 (sign-off's count) | 3f7b10d, full011 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | 3f7b10d, layout_011 |
+| SLVT share of cells | at most 32% | 7.4% | 3f7b10d, layout_011 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 60.1% of the core at the floorplan, 63.6% after placement | 3f7b10d, layout_011 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.26%, 21.4 um, 78 clusters | 3f7b10d, layout_011 |
+| Router violations | 0 | 0 | 3f7b10d, layout_011 |
+| Revision B, at most 30 gates a change | metal only | 2 and 3 gates, 3 spare cells, 0 cells added, moved or resized | 3f7b10d, revb_002 |
+| Revision B's GDS against A's | metal and vias only | 334 shapes removed, 452 added, all metal or via | 3f7b10d, revb_002 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen included; setup +9.4 ps, hold +13.0 ps | 3f7b10d, revb_full002 |
+
+## Open items
+
+- Size: 127,179 placed instances against about 85,000, at the smallest
+  number of banks the plan allows (6). The registers of the per-queue state
+  of the poster (7,526) and the fetch (4,220) and the banks (7,008) set the
+  count. Storing the per-queue indices in SRAM would be the next step, and
+  needs a new RTL release.
+- Placed setup before the tree: -132.7 ps at SS on layout_011 (the bank
+  lookup from the poster's completion pin register across the die), against
+  the aim of about -42 ps. Timing closes after the clock tree and at
+  sign-off.
+- Port registers of `clk` lie within 32.2 ps of the mean arrival by
+  sign-off's measure, against the plan's 30 ps. Sign-off's limit of 41.7 ps
+  passes, and the project's clock-tree script reads 22.9 ps.
+- The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
+  low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
+  are not read, as the interface specification states. They are listed
+  under `[[allow]]` in `signoff/pqi_engine.toml` with their reasons.
+- One mutant survives (`resp_poster_room.sv:185`, the reset of the OQ space
+  bookkeeping). By the design's reasoning it cannot be seen at the ports. A
+  model of the room logic at 4 queues proved that, and at 64 queues the
+  proof did not finish in 900 s.
+- The testbench makes a normal response of revision A wait for space only
+  by a consumer index that steps back, since admission otherwise leaves
+  every response its elements. The doorbell retry is tested that way.
+- The key write queue of 4 entries a bank was argued for 8 or more banks.
+  At BANKS = 6, `+test=fullbanks` passes, but the argument does not cover
+  it.
+- The flow's own drop analysis, with its default activity, reads 3.42% VDD
+  and 4.22% VSS. Sign-off's drop check, with the workload's activity, judges
+  the drop and passes.
+
+`signoff/pending` is empty: no sign-off item is waived.
 
 ## Documents
 
@@ -81,5 +122,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make model` | the protocol models (outside CI) |
 | `make signoff` | the whole flow and the full sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make revb-bench`, `revb`, `revb-check` | revision B: its testbench, the respin on revision A's routed database, and its layer, frozen and equivalence checks |
+| `make revb-signoff`, `revb-handoff` | revision B's whole sign-off and hand-off files |
 
 The test command is `bash .ci/run`, which runs `make ci`.
