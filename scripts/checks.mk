@@ -54,23 +54,34 @@ targets-negative: $(TARGETS_PLACE_DEF)
 # Clock tree
 # ----------------------------------------------------------------------------
 
-CLOCK_DEF ?= $(CHECKS_BUILD)/layout/4_cts.def
+CLOCK_DEF        ?= $(CHECKS_BUILD)/layout/4_cts.def
+CLOCK_FINAL_DEF  ?= $(wildcard $(FLOW_BUILD)/final.def)
+CLOCK_FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 
 $(CHECKS_BUILD)/layout/%.def: $(FLOW_RESULTS)/%.odb
 	mkdir -p $(dir $@)
 	DEF_INPUT=$< DEF_OUTPUT=$@ $(call layout_script,flow/write_def.tcl,$(@:.def=.log))
 
-# $(call clock_figures,corner,log,limits)
-clock_figures = $(3) FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$(1) \
-	  $(call open_script,scripts/clock_tree.tcl,$(2))
+# $(call clock_figures,corner,log,limits,def,spef)
+clock_figures = $(3) FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(or $(4),$(CLOCK_DEF)) CLOCK_SPEF=$(5) \
+	  CLOCK_CORNER=$(1) $(call open_script,scripts/clock_tree.tcl,$(2))
 
-clock-tree: $(CLOCK_DEF)
+# The tree is judged after CTS on estimated wires, and the port spread of
+# the plan on the routed layout with its extracted wires, since routing
+# moves the arrivals by up to 30 ps
+clock-tree: $(CLOCK_DEF) $(CLOCK_FINAL_DEF)
 	mkdir -p $(CLOCK_BUILD)
 	status=0; \
 	for corner in slow fast; do \
 	  $(call clock_figures,$$corner,$(CLOCK_BUILD)/$$corner.log) || status=1; \
 	  sed -n '/^layout:/,$$p' $(CLOCK_BUILD)/$$corner.log; \
 	done; \
+	if [ -n "$(CLOCK_FINAL_DEF)" ]; then \
+	  for corner in slow fast; do \
+	    $(call clock_figures,$$corner,$(CLOCK_BUILD)/final_$$corner.log,,$(CLOCK_FINAL_DEF),$(CLOCK_FINAL_SPEF)) || status=1; \
+	    sed -n '/^layout:/,$$p' $(CLOCK_BUILD)/final_$$corner.log; \
+	  done; \
+	fi; \
 	exit $$status
 
 # A spread limit of 0 ps must fail

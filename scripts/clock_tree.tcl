@@ -48,8 +48,10 @@ set ::env(PLATFORM_DIR) $platform
 source $project/flow/parasitics.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  set wires "extracted ($::env(CLOCK_SPEF))"
 } else {
   estimate_parasitics -placement
+  set wires "estimated from placement"
 }
 
 # ----------------------------------------------------------------------------
@@ -89,7 +91,7 @@ mark_cells [get_fanin -to $outputs -startpoints_only -flat]
 # Table
 # ----------------------------------------------------------------------------
 
-puts "layout: $::env(CLOCK_DEF), corner $corner"
+puts "layout: $::env(CLOCK_DEF), corner $corner, wires $wires"
 puts [format "%-10s %8s %12s %12s %12s %10s %8s %14s" \
   clock sinks "min ps" "mean ps" "max ps" "skew ps" ports "port spread ps"]
 puts [string repeat - 96]

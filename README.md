@@ -74,7 +74,10 @@ own runs (`runs/layout_011.rst`, `runs/revb_002.rst`).
   sign-off.
 - Port registers of `clk` lie within 32.2 ps of the mean arrival by
   sign-off's measure, against the plan's 30 ps. Sign-off's limit of 41.7 ps
-  passes, and the project's clock-tree script reads 22.9 ps.
+  passes. The project's clock-tree check reads 22.9 ps after CTS on
+  estimated wires, and fails on the routed layout_011 with its extracted
+  wires at 33.6 ps (`make clock-tree`), because routing slowed the subtree
+  of the completion pin registers against the rest.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
   are not read, as the interface specification states. They are listed
