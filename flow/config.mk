@@ -91,6 +91,9 @@ export CTS_ARGS                      = -max_skew 30 -sink_clustering_enable -rep
 export HOLD_SLACK_MARGIN             = 15
 export SETUP_SLACK_MARGIN            = 0
 export MIN_ROUTING_LAYER             = M2
-export MIN_CLK_ROUTING_LAYER         = M4
+# The tree is built on M5 estimates of its wires. Routed from M4 up, the
+# clock came out 30 ps late against the rest in the macro channels around
+# the completion pins, and the port registers there left the 30 ps band.
+export MIN_CLK_ROUTING_LAYER         = M5
 export MAX_ROUTING_LAYER             = M7
 export SKIP_REPORT_METRICS           = 1

@@ -66,22 +66,21 @@ $(CHECKS_BUILD)/layout/%.def: $(FLOW_RESULTS)/%.odb
 clock_figures = $(3) FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(or $(4),$(CLOCK_DEF)) CLOCK_SPEF=$(5) \
 	  CLOCK_CORNER=$(1) $(call open_script,scripts/clock_tree.tcl,$(2))
 
-# The tree is judged after CTS on estimated wires, and the port spread of
-# the plan on the routed layout with its extracted wires, since routing
-# moves the arrivals by up to 30 ps
-clock-tree: $(CLOCK_DEF) $(CLOCK_FINAL_DEF)
+# The port spread of the plan is judged on the routed layout with its
+# extracted wires, and on the CTS layout only while no routed one exists.
+# Estimated and extracted arrivals of one register were seen 30 ps apart.
+clock-tree: $(or $(CLOCK_FINAL_DEF),$(CLOCK_DEF))
 	mkdir -p $(CLOCK_BUILD)
 	status=0; \
 	for corner in slow fast; do \
-	  $(call clock_figures,$$corner,$(CLOCK_BUILD)/$$corner.log) || status=1; \
-	  sed -n '/^layout:/,$$p' $(CLOCK_BUILD)/$$corner.log; \
-	done; \
-	if [ -n "$(CLOCK_FINAL_DEF)" ]; then \
-	  for corner in slow fast; do \
+	  if [ -n "$(CLOCK_FINAL_DEF)" ]; then \
 	    $(call clock_figures,$$corner,$(CLOCK_BUILD)/final_$$corner.log,,$(CLOCK_FINAL_DEF),$(CLOCK_FINAL_SPEF)) || status=1; \
 	    sed -n '/^layout:/,$$p' $(CLOCK_BUILD)/final_$$corner.log; \
-	  done; \
-	fi; \
+	  else \
+	    $(call clock_figures,$$corner,$(CLOCK_BUILD)/$$corner.log) || status=1; \
+	    sed -n '/^layout:/,$$p' $(CLOCK_BUILD)/$$corner.log; \
+	  fi; \
+	done; \
 	exit $$status
 
 # A spread limit of 0 ps must fail
