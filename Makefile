@@ -17,6 +17,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/ci_gates.mk
 include eco/eco.mk
+include tests/formal/formal.mk
 
 .PHONY: all lint bench mutants ci signoff handoff clean
 
