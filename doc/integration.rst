@@ -175,10 +175,10 @@ applies its own. The following ports have no arcs: ``scan_en`` and
 inputs that the block does not read. Scan shift has no timing view. The chip
 times shift paths through the block from the netlist and SPEF.
 
-Without the driving cell, the session that writes the slow view of layout_011
-reads hold slacks down to -10.3 ps at the pass-through inputs
-(``pt_in_enable[28]``), since an ideal input edge comes sooner than the
-driving cell's. Sign-off passes them with its driving cell. The chip must
+Without the driving cell, the session that writes the slow view of layout_012
+reads hold slacks down to -7.1 ps (on layout_011, -10.3 ps at the
+pass-through input ``pt_in_enable[28]``), since an ideal input edge comes
+sooner than the driving cell's. Sign-off passes them with its driving cell. The chip must
 give those inputs at least that much driver and wire delay, as the hold
 checks of the view state.
 

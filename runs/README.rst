@@ -51,6 +51,10 @@ layout_010 cts     clock tree    -0.5     -0.5      13.7     n/a             n/a
 layout_010 final   final         0.7      0         12.4     none            0      18379
 layout_011 final   final         11.6     0         12.4     none            0      18379
 revb_002           respin        11.6     0         12.4     none            0      18379
+layout_012 place   placement     -210.7   -8243     -6.1     n/a             n/a    17642
+layout_012 cts     clock tree    -5.8     -20.6     11.4     n/a             n/a    18169
+layout_012 final   final         18.0     0         12.0     none            0      18370
+revb_003           respin        18.0     0         12.0     none            0      18370
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -86,21 +90,37 @@ revb_002           respin        11.6     0         12.4     none            0  
 ``layout_011.rst``
     The poster's doorbell retry fixed, a spare cluster added where flops
     lay too far from one (layout_009) and a setup margin for the repair
-    after routing (layout_010). The final layout of revision A.
+    after routing (layout_010). Superseded by layout_012.
 
 ``revb_002.rst``
     Revision B respun on layout_011 from spare cells.
+
+``layout_012.rst``
+    The clock routed on M5 and up, the layers that its estimates assume.
+    The port spread on the routed layout falls from 33.6 to 23.5 ps. The
+    final layout of revision A.
+
+``revb_003.rst``
+    Revision B respun on layout_012 from the same spare-cell script.
 
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.
 
 ``signoff_full011.rst``
-    Whole sign-off of layout_011, the final layout of revision A: SIGNOFF
-    PASS, 28 checks. ``signoff.csv`` holds the recorded figures of both runs.
+    Whole sign-off of layout_011: SIGNOFF PASS, 28 checks, port skew
+    32.2 ps.
+
+``signoff_full012.rst``
+    Whole sign-off of layout_012: SIGNOFF PASS, 28 checks, port skew
+    24.9 ps. ``signoff.csv`` holds the recorded figures of full012 and
+    revb_full003.
 
 ``signoff_revb_full002.rst``
     Whole sign-off of revision B on revb_002: SIGNOFF PASS, 29 checks, the
     frozen check included.
+
+``signoff_revb_full003.rst``
+    Whole sign-off of revision B on revb_003: SIGNOFF PASS, 29 checks.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the

@@ -13,10 +13,10 @@ two register stages.
 ![layout](doc/layout.png)
 
 **Status: both revisions pass the sign-off command. Revision A: SIGNOFF
-PASS, run `full011` on layout_011. Revision B, respun on layout_011 from
-spare cells (revb_002): SIGNOFF PASS, run `revb_full002`, and its GDS
+PASS, run `full012` on layout_012. Revision B, respun on layout_012 from
+spare cells (revb_003): SIGNOFF PASS, run `revb_full003`, and its GDS
 differs from revision A's only in metal and via layers. Both runs are from
-commit 3f7b10d.** The open items are listed below the table.
+commit 2a1e91a.** The open items are listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit. One change
@@ -27,74 +27,80 @@ to 339.066 170.370 um (623 rows of 6,241 sites).
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. `full011` is a
-whole `signoff run` of layout_011 and `revb_full002` one of revision B, each
-from a clean checkout of commit 3f7b10d (`runs/signoff_full011.rst`,
-`runs/signoff_revb_full002.rst`); `layout_011` and `revb_002` are the flow's
-own runs (`runs/layout_011.rst`, `runs/revb_002.rst`).
+Each figure names the commit and the run that produced it. `full012` is a
+whole `signoff run` of layout_012 and `revb_full003` one of revision B, each
+from a clean checkout of commit 2a1e91a (`runs/signoff_full012.rst`,
+`runs/signoff_revb_full003.rst`); `layout_012` and `revb_003` are the flow's
+own runs (`runs/layout_012.rst`, `runs/revb_003.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 3f7b10d, full011 |
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +8.7 ps func, +139.3 ps shift | 3f7b10d, full011 |
-| Hold at SS, TT and FF | WNS >= 0 | +13.0 ps (FF), +28.1 ps at SS | 3f7b10d, full011 |
-| Slew, capacitance | Liberty limits | 0 pins over, worst slew 304 ps of 320 | 3f7b10d, full011 |
-| Clock slew at TT | 60 ps | 50.2 ps | 3f7b10d, full011 |
-| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 32.2 ps, **over the plan's 30 ps** | 3f7b10d, full011 |
-| Static IR drop per rail | at most 3% | 2.34% VDD, 1.78% VSS at the bump points | 3f7b10d, full011 |
-| Power, workload at TT | (figure) | 156.1 mW | 3f7b10d, full011 |
-| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 3f7b10d, full011 |
-| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 3f7b10d, full011 |
-| Completion to response write | at most 7 cycles | 6 cycles | 3f7b10d, full011 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | 3f7b10d, full011 |
-| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 3f7b10d, full011 |
-| Mutants caught | at least 85% | 29 of 30 (96.7%) | 3f7b10d, full011 |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.5% | 3f7b10d, full011 |
-| Placed instances with spares | about 85,000 | 127,179 at BANKS = 6, **over** | 3f7b10d, layout_011 |
-| Synthesized cells | at most 1.5 x 170,000 | 101,138 (sign-off's count) | 3f7b10d, full011 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | 3f7b10d, layout_011 |
-| SLVT share of cells | at most 32% | 7.4% | 3f7b10d, layout_011 |
-| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 60.1% of the core at the floorplan, 63.6% after placement | 3f7b10d, layout_011 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.26%, 21.4 um, 78 clusters | 3f7b10d, layout_011 |
-| Router violations | 0 | 0 | 3f7b10d, layout_011 |
-| Revision B, at most 30 gates a change | metal only | 2 and 3 gates, 3 spare cells, 0 cells added, moved or resized | 3f7b10d, revb_002 |
-| Revision B's GDS against A's | metal and vias only | 334 shapes removed, 452 added, all metal or via | 3f7b10d, revb_002 |
-| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen included; setup +9.4 ps, hold +13.0 ps | 3f7b10d, revb_full002 |
+| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 2a1e91a, full012 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +21.1 ps func, +95.8 ps shift | 2a1e91a, full012 |
+| Hold at SS, TT and FF | WNS >= 0 | +11.7 ps (FF), +27.8 ps at SS | 2a1e91a, full012 |
+| Slew, capacitance | Liberty limits | 0 pins over, worst slew 297 ps of 320 | 2a1e91a, full012 |
+| Clock slew at TT | 60 ps | 49.8 ps | 2a1e91a, full012 |
+| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 24.9 ps at SS, 17.5 at TT, 13.8 at FF | 2a1e91a, full012 |
+| Port spread on the routed layout, own check | 30 ps | 23.5 ps slow, 16.9 ps fast | 2a1e91a, layout_012 |
+| Static IR drop per rail | at most 3% | 2.35% VDD, 1.79% VSS at the bump points | 2a1e91a, full012 |
+| Power, workload at TT | (figure) | 155.8 mW | 2a1e91a, full012 |
+| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 2a1e91a, full012 |
+| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 2a1e91a, full012 |
+| Completion to response write | at most 7 cycles | 6 cycles | 2a1e91a, full012 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | 2a1e91a, full012 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 2a1e91a, full012 |
+| Mutants caught | at least 85% | 29 of 30 (96.7%); the survivor proved unobservable by the room reset proof | 2a1e91a, full012; dc8799c, `make prove-room` |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.5% | 2a1e91a, full012 |
+| Placed instances with spares | about 85,000 | 127,079 at BANKS = 6, **over** | 2a1e91a, layout_012 |
+| Placed setup at SS before the tree | about -42 ps | -210.7 ps on layout_012, -132.7 ps on layout_011 (same RTL), **over** | 2a1e91a, layout_012; 3f7b10d, layout_011 |
+| Synthesized cells | at most 1.5 x 170,000 | 101,138 (sign-off's count) | 2a1e91a, full012 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | 2a1e91a, layout_012 |
+| SLVT share of cells | at most 32% | 7.4% | 2a1e91a, layout_012 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 60.1% of the core at the floorplan, 63.4% after placement | 2a1e91a, layout_012 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.19% final, 20.6 um, 82 clusters | 2a1e91a, layout_012 |
+| Router violations | 0 | 0 | 2a1e91a, layout_012 |
+| Revision B, at most 30 gates a change | metal only | 2 and 3 gates, 3 spare cells, 0 cells added, moved or resized | 2a1e91a, revb_003 |
+| Revision B's GDS against A's | metal and vias only | 343 shapes removed, 464 added, all metal or via | 2a1e91a, revb_003 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen included; setup +21.1 ps, hold +11.7 ps | 2a1e91a, revb_full003 |
 
 ## Open items
 
-- Size: 127,179 placed instances against about 85,000, at the smallest
+- Size: 127,079 placed instances against about 85,000, at the smallest
   number of banks the plan allows (6). The registers of the per-queue state
-  of the poster (7,526) and the fetch (4,220) and the banks (7,008) set the
-  count. Storing the per-queue indices in SRAM would be the next step, and
-  needs a new RTL release.
-- Placed setup before the tree: -132.7 ps at SS on layout_011 (the bank
-  lookup from the poster's completion pin register across the die), against
-  the aim of about -42 ps. Timing closes after the clock tree and at
-  sign-off.
-- Port registers of `clk` lie within 32.2 ps of the mean arrival by
-  sign-off's measure, against the plan's 30 ps. Sign-off's limit of 41.7 ps
-  passes. The project's clock-tree check reads 22.9 ps after CTS on
-  estimated wires, and fails on the routed layout_011 with its extracted
-  wires at 33.6 ps (`make clock-tree`), because routing slowed the subtree
-  of the completion pin registers against the rest.
+  of the poster (7,527) and the fetch (4,220) and the banks (7,008) set the
+  count, with 13,859 repair buffers on layout_011. Storing the per-queue
+  indices in SRAM would be the next step, and needs a new RTL release.
+- Placed setup before the tree: -132.7 ps at SS on layout_011 and
+  -210.7 ps on layout_012, whose placement is a new draw of the same
+  netlist, against the aim of about -42 ps. On layout_011, 80 endpoints
+  missed, in six groups: the bank lookup from the poster's completion pin
+  register (-132.7 ps), the body read registers through the ECC correction
+  to the crossbar (-99.0 ps), the scan's next-eligible choice (-73.8 ps),
+  the free finder (-72.5 ps), the scan address into the key SRAM (-59.6 ps)
+  and a configuration write into the poster's consumer index (-51.7 ps).
+  Each needs a pipeline stage or a new structure in the RTL, and the first
+  two would change the latencies of the specification. Timing closes after
+  the clock tree and at sign-off.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
   are not read, as the interface specification states. They are listed
   under `[[allow]]` in `signoff/pqi_engine.toml` with their reasons.
-- One mutant survives (`resp_poster_room.sv:185`, the reset of the OQ space
-  bookkeeping). By the design's reasoning it cannot be seen at the ports. A
-  model of the room logic at 4 queues proved that, and at 64 queues the
-  proof did not finish in 900 s.
+- One mutant survives in sign-off's count (`resp_poster_room.sv:185`, the
+  reset of the OQ slack held off). The room reset proof (`make
+  prove-room`, `tests/formal/README.rst`) shows for all 64 queues that the
+  room flags equal the design's, and proves the two restart rules it rests
+  on in the poster. The reset at power-up is assumed, cycle 0 is not
+  compared, and the step from the room's output to the block's ports is
+  argued, not proved. Sign-off does not read the proof.
 - The testbench makes a normal response of revision A wait for space only
   by a consumer index that steps back, since admission otherwise leaves
   every response its elements. The doorbell retry is tested that way.
 - The key write queue of 4 entries a bank was argued for 8 or more banks.
   At BANKS = 6, `+test=fullbanks` passes, but the argument does not cover
   it.
-- The flow's own drop analysis, with its default activity, reads 3.42% VDD
-  and 4.22% VSS. Sign-off's drop check, with the workload's activity, judges
-  the drop and passes.
+- The flow's own drop analysis, with its default activity, reads 3.31% VDD
+  and 3.28% VSS on layout_012. Sign-off's drop check, with the workload's
+  activity, judges the drop and passes.
 
 `signoff/pending` is empty: no sign-off item is waived.
 
@@ -123,6 +129,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make check-floorplan` | the project's floorplan and scan check on the placed layout |
 | `make scan-shift`, `xcheck`, `equiv`, `measure` | the project's own checks |
 | `make model` | the protocol models (outside CI) |
+| `make prove-room`, `prove-room-negative` | the room reset proof and its negative cases |
 | `make signoff` | the whole flow and the full sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make revb-bench`, `revb`, `revb-check` | revision B: its testbench, the respin on revision A's routed database, and its layer, frozen and equivalence checks |
