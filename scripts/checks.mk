@@ -91,3 +91,29 @@ clock-tree-negative: $(CLOCK_DEF)
 	fi
 	sed -n '/^layout:/,$$p' $(CLOCK_BUILD)/negative.log
 	@echo "clock-tree-negative: failed as it must"
+
+# ----------------------------------------------------------------------------
+# Key write queues under back-to-back scans
+# ----------------------------------------------------------------------------
+
+KEYQUEUE_BUILD  = build/keyqueue
+KEYQUEUE_BENCH  = $(KEYQUEUE_BUILD)/obj/pqi_tb
+KEYQUEUE_LOG    = $(KEYQUEUE_BUILD)/keyqueue.log
+KEYQUEUE_LIMIT ?= 8.0
+KEYQUEUE_FILES  = $(shell cat rtl/files.f) $(sort $(wildcard rtl/models/*.sv)) $(shell cat tb/bench.f)
+
+.PHONY: keyqueue
+
+$(KEYQUEUE_BENCH): $(KEYQUEUE_FILES)
+	mkdir -p $(KEYQUEUE_BUILD)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module pqi_tb \
+	  --Mdir $(KEYQUEUE_BUILD)/obj -o pqi_tb $(KEYQUEUE_FILES) > $(KEYQUEUE_BUILD)/build.log 2>&1
+
+# Lines that start with "- " are the simulator's own
+keyqueue: $(KEYQUEUE_BENCH)
+	$(KEYQUEUE_BENCH) +test=keyqueue +keyqueue_limit=$(KEYQUEUE_LIMIT) +period_ns=0.833 > $(KEYQUEUE_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE keyqueue_|note: keyqueue)' $(KEYQUEUE_LOG); \
+	verdict=$$(grep -v '^- ' $(KEYQUEUE_LOG) | tail -n 1); \
+	echo "keyqueue: $$verdict"; \
+	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"

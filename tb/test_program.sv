@@ -1710,6 +1710,295 @@ module test_program
   endtask
 
   // ==========================================================================
+  // Key write queues under back-to-back scans
+  // ==========================================================================
+
+  localparam int KEYQUEUE_COMMAND_QUEUES = 48;
+  localparam int KEYQUEUE_TMF_QUEUES     = 4;
+  localparam int KEYQUEUE_TMFS_OPEN      = 3;
+  localparam int KEYQUEUE_LUN            = 31;
+  localparam int KEYQUEUE_MARGIN         = 8;
+  localparam int KEYQUEUE_WARM_SCANS     = 2;
+  localparam int KEYQUEUE_SCANS          = 8;
+  localparam int KEYQUEUE_GAP            = 16;
+  localparam int KEYQUEUE_SCAN_PERIOD    = 320;
+
+  real    keyqueue_limit  = 8.0;
+  int     keyqueue_free   = BANKS_DEFAULT;
+  int     keyqueue_period = 7;
+  int     keyqueue_credit;
+  int     keyqueue_queue;
+  int     keyqueue_tmfs;
+  int     keyqueue_bank;
+  int     keyqueue_due [$];
+  longint keyqueue_next_completion;
+  longint keyqueue_scan_seen;
+  longint keyqueue_window_start;
+  longint keyqueue_stall_from = -1;
+  int     keyqueue_stalls;
+  longint keyqueue_stall_cycles;
+
+  // Host
+  function automatic void keyqueue_offer();
+    int q;
+    keyqueue_credit++;
+    if (keyqueue_credit < keyqueue_period)
+      return;
+    q = keyqueue_queue;
+    if (submit_command(q, urange(0, KEYQUEUE_LUN - 1)) >= 0) begin
+      ring_iq(q);
+      keyqueue_credit -= keyqueue_period;
+      keyqueue_queue = (q + 1) % KEYQUEUE_COMMAND_QUEUES;
+    end
+  endfunction
+
+  // No command uses LUN 31, so that no scan marks a task
+  function automatic void keyqueue_supply_tmfs();
+    int q;
+    int t;
+    if (tmfs_in_flight() >= KEYQUEUE_TMFS_OPEN)
+      return;
+    q = KEYQUEUE_COMMAND_QUEUES + keyqueue_tmfs % KEYQUEUE_TMF_QUEUES;
+    t = submit_tmf(q, KEYQUEUE_LUN, FUNCTIONS[keyqueue_tmfs % 4], int'(rand32() % 65536));
+    if (t >= 0) begin
+      open_tmfs.push_back(t);
+      ring_iq(q);
+      keyqueue_tmfs++;
+    end
+  endfunction
+
+  // A task completes no sooner than 16 cycles after its descriptor, twice
+  // the interface's minimum
+  function automatic bit keyqueue_may_complete(int tag);
+    int s;
+    if (!tag_live.exists(tag))
+      return 0;
+    s = tag_live[tag];
+    return ius[s].due == NEVER && ius[s].drop_tmf < 0 && s != ftl_sending &&
+           cycle >= ius[s].desc_cycle + 16;
+  endfunction
+
+  // FTL
+  // All but keyqueue_free slots stay busy. In passed order each bank in turn
+  // loses the task of the highest slot that the scan passed at least
+  // KEYQUEUE_MARGIN cycles before, counted from the abort-start at the pin,
+  // so that the freed slot gives its bank no key write cycle in this scan.
+  // Nothing completes between scans, so that only those slots are free at
+  // the next scan start.
+  function automatic void keyqueue_complete(bit passed);
+    int kept [$];
+    int tag;
+    foreach (keyqueue_due[i]) begin
+      int s;
+      s = keyqueue_due[i];
+      if (tag_live.exists(ius[s].tag) && tag_live[ius[s].tag] == s)
+        kept.push_back(s);
+    end
+    keyqueue_due = kept;
+    if (active_tmf >= 0)
+      keyqueue_scan_seen = cycle;
+    if (cycle < keyqueue_next_completion ||
+        tag_live.size() - keyqueue_due.size() <= TASK_SLOTS - keyqueue_free)
+      return;
+
+    tag = -1;
+    if (passed && active_tmf >= 0) begin
+      int last;
+      last = int'(cycle - ius[active_tmf].start_seen) - KEYQUEUE_MARGIN;
+      if (last > 255)
+        last = 255;
+      for (int k = 0; k < BANKS_DEFAULT && tag < 0; k++) begin
+        int bank;
+        bank = (keyqueue_bank + k) % BANKS_DEFAULT;
+        for (int slot = last; slot >= 0 && tag < 0; slot--)
+          if (keyqueue_may_complete(bank * 256 + slot)) begin
+            tag = bank * 256 + slot;
+            keyqueue_bank = (bank + 1) % BANKS_DEFAULT;
+          end
+      end
+    end else if (!passed || cycle > keyqueue_scan_seen + 64) begin
+      // a missing scan must not stop the FTL
+      for (int tries = 0; tries < 64 && tag < 0; tries++) begin
+        int candidate;
+        candidate = urange(0, BANKS_DEFAULT - 1) * 256 + urange(0, 255);
+        if (keyqueue_may_complete(candidate))
+          tag = candidate;
+      end
+    end
+    if (tag < 0)
+      return;
+    set_due(tag_live[tag], cycle);
+    keyqueue_due.push_back(tag_live[tag]);
+    keyqueue_next_completion = cycle + 4;
+  endfunction
+
+  // Allocator stalls as seen from the ports
+  // A stall is a gap of 16 cycles or more between command descriptors
+  // during a scan, while a slot is free and a command has been rung for
+  // 16 cycles or more without a descriptor.
+  function automatic bit keyqueue_command_waits();
+    for (int q = 0; q < KEYQUEUE_COMMAND_QUEUES; q++)
+      if (iq_expect[q].size() > 0 && ius[iq_expect[q][0]].db_cycle + KEYQUEUE_GAP <= cycle)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void keyqueue_watch();
+    longint last;
+    last = command_times.size() > 0 ? command_times[$] : keyqueue_window_start;
+    if (keyqueue_stall_from >= 0 && last > keyqueue_stall_from) begin
+      keyqueue_stalls++;
+      keyqueue_stall_cycles += last - keyqueue_stall_from;
+      keyqueue_stall_from = -1;
+    end
+    if (keyqueue_stall_from < 0 && active_tmf >= 0 && cycle >= last + KEYQUEUE_GAP &&
+        tag_live.size() < TASK_SLOTS && keyqueue_command_waits())
+      keyqueue_stall_from = last;
+  endfunction
+
+  task automatic keyqueue_cycles(bit passed, int scans, int limit, string where);
+    int first;
+    int waited;
+    first = scan_count;
+    waited = 0;
+    while (scan_count < first + scans && waited < limit) begin
+      @(posedge clk);
+      keyqueue_offer();
+      keyqueue_supply_tmfs();
+      keyqueue_complete(passed);
+      if (measuring)
+        keyqueue_watch();
+      waited++;
+    end
+    if (scan_count < first + scans)
+      fail($sformatf("%s: %0d of %0d scans ended in %0d cycles", where, scan_count - first, scans, limit));
+  endtask
+
+  task automatic keyqueue_phase(string name, bit passed, output real command_interval);
+    longint window;
+    real    response_interval;
+    int     most;
+    int     fewest;
+    int     counted;
+    int     allocated;
+    keyqueue_cycles(passed, KEYQUEUE_WARM_SCANS, 4000, {name, " warm-up"});
+
+    // Measured window of whole scan periods, from one abort-end to another
+    command_times.delete();
+    response_times.delete();
+    keyqueue_window_start = cycle;
+    keyqueue_stall_from = -1;
+    keyqueue_stalls = 0;
+    keyqueue_stall_cycles = 0;
+    measuring = 1;
+    keyqueue_cycles(passed, KEYQUEUE_SCANS, 8000, name);
+    measuring = 0;
+    if (keyqueue_stall_from >= 0) begin
+      keyqueue_stalls++;
+      keyqueue_stall_cycles += cycle - keyqueue_stall_from;
+    end
+    window = cycle - keyqueue_window_start;
+    command_interval  = real'(window) / real'(command_times.size() > 0 ? command_times.size() : 1);
+    response_interval = real'(window) / real'(response_times.size() > 0 ? response_times.size() : 1);
+    $display("FIGURE keyqueue_%s_command_interval_cycles %0.2f", name, command_interval);
+    $display("FIGURE keyqueue_%s_response_interval_cycles %0.2f", name, response_interval);
+    if (window > KEYQUEUE_SCANS * KEYQUEUE_SCAN_PERIOD)
+      fail($sformatf("%s: %0d scans took %0d cycles, so they did not run back to back",
+                     name, KEYQUEUE_SCANS, window));
+
+    // Allocations during each scan of the window, by bank
+    most = 0;
+    fewest = TASK_SLOTS;
+    counted = 0;
+    allocated = 0;
+    foreach (tmf_list[i]) begin
+      int t;
+      int total;
+      int bank_count [BANKS_DEFAULT];
+      t = tmf_list[i];
+      if (ius[t].start_seen < keyqueue_window_start || ius[t].end_seen == NEVER)
+        continue;
+      total = 0;
+      foreach (bank_count[b])
+        bank_count[b] = 0;
+      for (int s = 0; s < iu_count; s++)
+        if (ius[s].kind == KIND_COMMAND && ius[s].desc_cycle >= ius[t].start_seen &&
+            ius[s].desc_cycle < ius[t].end_seen) begin
+          bank_count[ius[s].tag[11:8]]++;
+          total++;
+        end
+      foreach (bank_count[b])
+        if (bank_count[b] > most)
+          most = bank_count[b];
+      if (total < fewest)
+        fewest = total;
+      allocated += total;
+      counted++;
+    end
+    $display("note: keyqueue %s: %0d cycles, %0d scans (%0.1f cycles each), %0d commands, %0d responses",
+             name, window, KEYQUEUE_SCANS, real'(window) / KEYQUEUE_SCANS, command_times.size(),
+             response_times.size());
+    $display("note: keyqueue %s: %0d scans counted, %0.1f allocations per scan (fewest %0d), at most %0d in one bank",
+             name, counted, counted > 0 ? real'(allocated) / counted : 0.0, fewest, most);
+    $display("note: keyqueue %s: %0d allocator stalls of %0d cycles in all (gaps of %0d or more in a scan with a command waiting and a slot free)",
+             name, keyqueue_stalls, keyqueue_stall_cycles, KEYQUEUE_GAP);
+  endtask
+
+  // BANKS = 6 against the key write queue argument: nearly full banks, TMF
+  // scans back to back that match nothing, and the FTL freeing slots that
+  // the scan has passed, then in random order
+  task automatic test_keyqueue();
+    string text;
+    int    waited;
+    real   passed_interval;
+    real   random_interval;
+    if ($value$plusargs("keyqueue_limit=%s", text))
+      keyqueue_limit = text.atoreal();
+    void'($value$plusargs("keyqueue_free=%d", keyqueue_free));
+    void'($value$plusargs("keyqueue_period=%d", keyqueue_period));
+    // Bus of the workload run. Under quiet_bus() the fetch settles at
+    // exactly 8 cycles a command, and the fence between scans alone then
+    // pushes the interval above 8 whatever the key write queues do.
+    desc_ready_pct = 100;
+    arready_pct = 90;
+    awready_pct = 90;
+    wready_pct = 90;
+    rlat_min = 4;
+    rlat_max = 16;
+    blat_min = 2;
+    blat_max = 10;
+    consume_pct = 50;
+    for (int q = 0; q < KEYQUEUE_COMMAND_QUEUES + KEYQUEUE_TMF_QUEUES; q++)
+      setup_pair(q, 128, 64, 0, 128, 64, 0, 16, 0, 1);
+    cfg_sync();
+
+    // Fill
+    ftl_hold = 1;
+    for (int i = 0; i < TASK_SLOTS - keyqueue_free; i++)
+      void'(submit_command(i % KEYQUEUE_COMMAND_QUEUES, urange(0, KEYQUEUE_LUN - 1)));
+    for (int q = 0; q < KEYQUEUE_COMMAND_QUEUES; q++)
+      ring_iq(q);
+    waited = 0;
+    while (tag_live.size() < TASK_SLOTS - keyqueue_free && waited < 60000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (tag_live.size() < TASK_SLOTS - keyqueue_free)
+      fail($sformatf("keyqueue: %0d tasks allocated, expected %0d", tag_live.size(), TASK_SLOTS - keyqueue_free));
+    $display("note: keyqueue: %0d of %0d slots busy after %0d cycles, one command offered every %0d cycles",
+             tag_live.size(), TASK_SLOTS, waited, keyqueue_period);
+
+    keyqueue_phase("passed", 1, passed_interval);
+    keyqueue_phase("random", 0, random_interval);
+    if (passed_interval > keyqueue_limit)
+      fail($sformatf("keyqueue: %0.2f cycles a command with passed slots freed, limit %0.2f",
+                     passed_interval, keyqueue_limit));
+    if (random_interval > keyqueue_limit)
+      fail($sformatf("keyqueue: %0.2f cycles a command with slots freed at random, limit %0.2f",
+                     random_interval, keyqueue_limit));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1750,6 +2039,7 @@ module test_program
       "errors":    test_errors();
       "random":    test_random();
       "cases":     test_cases();
+      "keyqueue":  test_keyqueue();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
