@@ -92,7 +92,7 @@ R2-4   One full OQ fills the staging and     high     Outbound admission: an IQ 
 R2-5   Revision B's threshold kept one       medium   B posts a normal response     Respin revb_003, change 2
        element for TMF responses, not two             only if two elements stay     in 3 gates, and revision B's
                                                       free after it                 ``+test=oqfull``
-R2-6   One-entry key write buffers stall     high     Key write queue of 4 entries  ``+test=fullbanks``
-       the allocator during a scan over               per bank
-       nearly full banks
+R2-6   One-entry key write buffers stall     high     Key write queue of 8 entries  ``+test=fullbanks``; key
+       the allocator during a scan over               per bank below 8 banks, 4     write queue run (``make
+       nearly full banks                              from 8 banks                  keyqueue``)
 ====== ===================================== ======== ============================= ==============================

@@ -159,12 +159,19 @@ Edge       TMF parse to scan end (limit 262)
 
 The key SRAM serves the scan and the allocation writes only. During a scan
 the scan owns the key port. An allocation's key write waits in the bank's key
-write queue of 4 entries and is written in a cycle whose scan slot is not
-eligible, or in any cycle when no scan runs. A full scan therefore takes
-exactly 256 cycles in every bank, with or without traffic. The allocator skips
-a bank whose key write queue is full. At one command every 8 cycles, 32
-commands arrive during one scan, and round-robin choice puts at most 4 into
-one bank when BANKS is 8 or more.
+write queue and is written in a cycle whose scan slot is not eligible, or in
+any cycle when no scan runs. A full scan therefore takes exactly 256 cycles in
+every bank, with or without traffic. The allocator skips a bank whose key
+write queue is full.
+
+With scans back to back, a scan period is about 280 cycles, so about 35
+commands arrive in one at one command every 8 cycles. Where the FTL frees
+only slots that the scan has passed, no queued key write finds a cycle until
+the scan ends, and every allocation of the scan must wait in a queue.
+Round-robin choice puts up to 5 into one bank at 8 banks and up to 6 at 6
+banks. The queue therefore holds 4 entries at 8 banks or more and 8 below.
+The testbench's key write queue run (``+test=keyqueue``) checks one command
+every 8 cycles in that case.
 
 The body SRAM serves completion reads before allocation writes.
 

@@ -4,7 +4,9 @@
 
 module ctx_bank
   import pqi_pkg::*;
-(
+#(
+  parameter int BANKS = 12
+)(
   input  logic                  clk,
   input  logic                  rst,
 
@@ -43,7 +45,10 @@ module ctx_bank
   output logic                  key_empty
 );
 
-  localparam int DEPTH = 4;
+  // Key writes that wait out one scan: 33 commands arrive in a scan period,
+  // and round-robin choice puts up to 6 into one bank below 8 banks
+  localparam int DEPTH   = (BANKS >= 8) ? 4 : 8;
+  localparam int DEPTH_W = $clog2(DEPTH);
 
   logic [SLOTS-1:0]          busy;
   logic [SLOTS-1:0]          abort_pending;
@@ -81,9 +86,9 @@ module ctx_bank
   logic                      key_match;
 
   logic [SLOT_W+KEY_W-1:0]   queue_entry [DEPTH];
-  logic [1:0]                queue_head;
-  logic [1:0]                queue_tail;
-  logic [2:0]                queue_count;
+  logic [DEPTH_W-1:0]        queue_head;
+  logic [DEPTH_W-1:0]        queue_tail;
+  logic [DEPTH_W:0]          queue_count;
   logic                      key_write;
   logic [SLOT_W-1:0]         head_slot;
   logic [KEY_W-1:0]          head_key;
@@ -298,7 +303,7 @@ module ctx_bank
       queue_entry[queue_tail] <= {alloc_slot, alloc_key};
   end
 
-  assign key_full  = queue_count == 3'(DEPTH);
+  assign key_full  = queue_count == (DEPTH_W+1)'(DEPTH);
   assign key_empty = queue_count == '0;
 
   // --------------------------------------------------------------------------

@@ -573,7 +573,9 @@ module pqi_engine
   );
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
-    ctx_bank u_ctx_bank (
+    ctx_bank #(
+      .BANKS (BANKS)
+    ) u_ctx_bank (
       .clk                  (clk),
       .rst                  (rst_clk),
       .alloc_new            (bank_alloc_new[k]),
