@@ -127,15 +127,19 @@ Edge   Completion to response write (limit 7)
 0      Completion handshake, registered at the pin
 1      Body SRAM samples the slot; busy and abort_pending are committed and
        abort_pending is sampled
-2      Read data registered beside the SRAM
-3      Syndrome formed beside each bank; the selected bank's request ID,
-       queue and syndrome gathered and corrected at the poster
+2      Read data and its syndrome registered beside the SRAM
+3      The selected bank's request ID, queue and syndrome gathered and
+       corrected at the poster
 4      OQ context SRAM samples the queue number
 5      Context registered
 6      Element address and space check into the AW pin register;
        ``axi_awvalid`` is seen
 7      Spare
 ====== ========================================================================
+
+The body and key syndromes are formed from the SRAMs' read data ahead of the
+read registers. That read path had about 480 ps of slack at placement, and
+the gather at edge 3 then starts from registered syndromes.
 
 4.2 TMF to scan end
 -------------------
@@ -172,6 +176,11 @@ Round-robin choice puts up to 5 into one bank at 8 banks and up to 6 at 6
 banks. The queue therefore holds 4 entries at 8 banks or more and 8 below.
 The testbench's key write queue run (``+test=keyqueue``) checks one command
 every 8 cycles in that case.
+
+The scan's start, its criteria and the following slot's eligibility are
+registered in every bank, and the completion lookup and the free slot finder
+are split at their registers, so that no path across the die meets a
+256-way select.
 
 The body SRAM serves completion reads before allocation writes.
 

@@ -1,6 +1,6 @@
 --- a/rtl/bank_xbar.sv
 +++ b/rtl/bank_xbar.sv
-@@ -224,10 +224,12 @@
+@@ -212,10 +212,12 @@
      end
    end
  
@@ -27,7 +27,7 @@
    logic               report_aborted;
    logic               respond;
    logic               task_ends;
-@@ -800,11 +800,8 @@
+@@ -828,11 +828,8 @@
    logic               seg_enable;
  
    // Set for a TMF response, or where a normal response leaves two elements
@@ -38,9 +38,9 @@
    (* keep *) logic    reserve_room;
 -  /* verilator lint_on UNUSEDSIGNAL */
  
-   assign free_after_next = {1'b0, free_elements} - {10'b0, n_elements};
- 
-@@ -822,8 +819,8 @@
+   always_ff @(posedge clk) begin
+     if (engine == PREPARE) begin
+@@ -848,8 +845,8 @@
    // Write requests, edge 5 to 6 for the first
    // --------------------------------------------------------------------------
  
@@ -51,12 +51,12 @@
    logic        space_ok;
    logic        first_segment;
    logic [59:0] base;
-@@ -843,7 +840,7 @@
+@@ -869,7 +866,7 @@
    logic        job_space;
    logic        park_valid;
  
--  assign space_ok      = seg_enable & ~free_after[INDEX_W];
-+  assign space_ok      = seg_enable & ~free_after[INDEX_W] & reserve_room;
+-  assign space_ok      = seg_enable & ~space_short;
++  assign space_ok      = seg_enable & ~space_short & reserve_room;
    assign base          = queue_context[CTX_BASE + 4 +: 60];
    assign first_address = queue_context[CTX_NEXT_ADDRESS +: 60];
    assign address       = first_segment ? first_address : seg_address;

@@ -35,12 +35,6 @@ module bank_xbar
   output logic                          ecc_body_uncorrectable,
 
   // Scan control
-  input  logic                          scan_start,
-  input  logic [QUEUE_W-1:0]            scan_queue,
-  input  logic [REQUEST_W-1:0]          scan_request_id,
-  input  logic [LUN_W-1:0]              scan_lun,
-  input  logic                          scan_use_queue,
-  input  logic                          scan_use_request,
   output logic                          scan_done,
   output logic [4:0]                    scan_marks,
   output logic                          abort_commit_valid,
@@ -58,15 +52,9 @@ module bank_xbar
   output logic [SLOT_W-1:0]             bank_lookup_slot,
   input  logic [BANKS-1:0]              bank_lookup_busy,
   input  logic [BANKS-1:0]              bank_lookup_abort,
-  input  logic [BANKS-1:0][BODY_W-1:0]  bank_body_word,
+  input  logic [BANKS-1:0][BODY_DATA_W-1:0] bank_body_word,
   input  logic [BANKS-1:0][BODY_HAMMING_W-1:0] bank_body_syndrome,
   input  logic [BANKS-1:0]              bank_body_parity,
-  output logic                          bank_scan_start,
-  output logic [QUEUE_W-1:0]            bank_scan_queue,
-  output logic [REQUEST_W-1:0]          bank_scan_request_id,
-  output logic [LUN_W-1:0]              bank_scan_lun,
-  output logic                          bank_scan_use_queue,
-  output logic                          bank_scan_use_request,
   input  logic [BANKS-1:0]              bank_scan_mark,
   input  logic [BANKS-1:0]              bank_scan_last,
   input  logic [BANKS-1:0]              bank_key_corrected,
@@ -91,7 +79,7 @@ module bank_xbar
   logic                      lookup2_abort;
   logic [BANKS-1:0]          lookup2_select;
 
-  logic [BODY_W-1:0]         body_word;
+  logic [BODY_DATA_W-1:0]    body_word;
   logic [BODY_DATA_W-1:0]    body_data;
   logic [BODY_HAMMING_W-1:0] body_syndrome;
   logic                      body_parity;
@@ -191,13 +179,13 @@ module bank_xbar
     body_syndrome = '0;
     body_parity   = 1'b0;
     for (int k = 0; k < BANKS; k++) begin
-      body_word     = body_word | (bank_body_word[k] & {BODY_W{lookup2_select[k]}});
+      body_word     = body_word | (bank_body_word[k] & {BODY_DATA_W{lookup2_select[k]}});
       body_syndrome = body_syndrome | (bank_body_syndrome[k] & {BODY_HAMMING_W{lookup2_select[k]}});
       body_parity   = body_parity | (bank_body_parity[k] & lookup2_select[k]);
     end
   end
 
-  assign body_data = body_word[BODY_DATA_W-1:0];
+  assign body_data = body_word;
 
   // Every non-zero syndrome names a position of the 128-bit word, so an odd
   // overall parity is always a single error.
@@ -235,22 +223,6 @@ module bank_xbar
   // Scan control
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      bank_scan_start <= 1'b0;
-    else
-      bank_scan_start <= scan_start;
-  end
-
-  always_ff @(posedge clk) begin
-    if (scan_start) begin
-      bank_scan_queue       <= scan_queue;
-      bank_scan_request_id  <= scan_request_id;
-      bank_scan_lun         <= scan_lun;
-      bank_scan_use_queue   <= scan_use_queue;
-      bank_scan_use_request <= scan_use_request;
-    end
-  end
 
   // Counts over all banks
   always_comb begin

@@ -22,7 +22,7 @@ module ctx_bank
   input  logic [SLOT_W-1:0]     lookup_slot,
   output logic                  lookup_busy,
   output logic                  lookup_abort,
-  output logic [BODY_W-1:0]     body_word,
+  output logic [BODY_DATA_W-1:0] body_word,
   output logic [BODY_HAMMING_W-1:0] body_syndrome,
   output logic                  body_parity,
 
@@ -50,6 +50,14 @@ module ctx_bank
   localparam int DEPTH   = (BANKS >= 8) ? 4 : 8;
   localparam int DEPTH_W = $clog2(DEPTH);
 
+  logic                      scan_first;
+  logic [QUEUE_W-1:0]        criteria_queue;
+  logic [REQUEST_W-1:0]      criteria_request_id;
+  logic [LUN_W-1:0]          criteria_lun;
+  logic                      criteria_use_queue;
+  logic                      criteria_use_request;
+
+
   logic [SLOTS-1:0]          busy;
   logic [SLOTS-1:0]          abort_pending;
   logic [SLOTS-1:0]          scan_eligible;
@@ -60,7 +68,13 @@ module ctx_bank
   logic                      scanning;
   logic [SLOT_W-1:0]         scan_pointer;
   logic [SLOT_W-1:0]         scan_following;
+  logic [SLOT_W-1:0]         following_next;
+  logic [15:0]               eligible_column;
+  logic                      following_commit;
   logic                      next_eligible;
+  logic [15:0]               lookup_busy_column;
+  logic [15:0]               lookup_abort_column;
+  logic [15:0]               lookup_row;
   logic                      scan_active;
   logic [SLOT_W-1:0]         read_slot;
   logic                      read_eligible;
@@ -71,12 +85,13 @@ module ctx_bank
   logic                      read2_valid;
   logic                      read2_position;
   logic [SLOT_W-1:0]         read2_slot;
-  logic [KEY_W-1:0]          key_word;
+  logic [KEY_DATA_W-1:0]     key_word;
   logic                      match_valid;
   logic                      match_position;
   logic [SLOT_W-1:0]         match_slot;
 
   logic [KEY_DATA_W-1:0]     key_data;
+  logic [KEY_HAMMING_W-1:0]  key_check;
   logic [KEY_HAMMING_W-1:0]  key_syndrome;
   logic                      key_parity;
   logic [KEY_DATA_W-1:0]     key_flip;
@@ -96,12 +111,14 @@ module ctx_bank
 
   logic                      body_write;
   logic [BODY_W-1:0]         body_rdata;
+  logic [BODY_HAMMING_W-1:0] body_check;
 
   logic [SLOTS-1:0]          free_vector;
   logic [15:0]               group_free;
   logic [15:0][3:0]          group_first;
+  logic [15:0]               group_free_q;
+  logic [15:0][3:0]          group_first_q;
   logic [3:0]                first_group;
-  logic                      any_free;
 
   // --------------------------------------------------------------------------
   // Slot decoders
@@ -133,15 +150,47 @@ module ctx_bank
   end
 
   always_ff @(posedge clk) begin
-    if (scan_start)
+    if (scan_first)
       scan_eligible <= busy & ~commit_onehot;
     else
       scan_eligible <= scan_eligible & ~commit_onehot;
   end
 
+  // The 256-way lookup is split at its register: the low slot bits pick a
+  // column of each row here, and the registered row select finishes it on
+  // the way to the crossbar.
   always_ff @(posedge clk) begin
-    lookup_busy  <= lookup_hit & busy[lookup_slot];
-    lookup_abort <= lookup_hit & abort_pending[lookup_slot];
+    for (int g = 0; g < 16; g++) begin
+      lookup_busy_column[g]  <= busy[g*16 + int'(lookup_slot[3:0])];
+      lookup_abort_column[g] <= abort_pending[g*16 + int'(lookup_slot[3:0])];
+      lookup_row[g]          <= lookup_hit & (lookup_slot[7:4] == 4'(g));
+    end
+  end
+
+  assign lookup_busy  = |(lookup_busy_column & lookup_row);
+  assign lookup_abort = |(lookup_abort_column & lookup_row);
+
+  // --------------------------------------------------------------------------
+  // Scan start and criteria
+  // --------------------------------------------------------------------------
+
+  // Registered in every bank, so that no wire across the die reaches the
+  // key port or the compare in the cycle it is read
+  always_ff @(posedge clk) begin
+    if (rst)
+      scan_first <= 1'b0;
+    else
+      scan_first <= scan_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_start) begin
+      criteria_queue       <= scan_queue;
+      criteria_request_id  <= scan_request_id;
+      criteria_lun         <= scan_lun;
+      criteria_use_queue   <= scan_use_queue;
+      criteria_use_request <= scan_use_request;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -153,9 +202,9 @@ module ctx_bank
   // to keep the 256-way select off the key port. Slot 0 is read in the start
   // cycle and slot 1 is looked up then, before scan_eligible is loaded, so
   // both are decided on busy.
-  assign scan_active   = scan_start | scanning;
-  assign read_slot     = scan_start ? '0 : scan_pointer;
-  assign read_eligible = scan_start ? busy[0] : next_eligible;
+  assign scan_active   = scan_first | scanning;
+  assign read_slot     = scan_first ? '0 : scan_pointer;
+  assign read_eligible = scan_first ? busy[0] : next_eligible;
   assign read_now      = scan_active & read_eligible;
   assign key_write     = ~read_now & (queue_count != '0);
 
@@ -164,7 +213,7 @@ module ctx_bank
       scanning       <= 1'b0;
       scan_pointer   <= '0;
       scan_following <= '0;
-    end else if (scan_start) begin
+    end else if (scan_first) begin
       scanning       <= 1'b1;
       scan_pointer   <= SLOT_W'(1);
       scan_following <= SLOT_W'(2);
@@ -175,11 +224,25 @@ module ctx_bank
     end
   end
 
+  // The 256-way select of the following slot is split the same way. A
+  // cycle ahead, each row's column is taken from the value that
+  // scan_eligible will hold, and a commit to the following slot in that
+  // cycle is kept aside. A scan start always follows with slot 2, so its
+  // columns need no select.
+  assign following_next = scanning ? scan_following + 1'b1 : scan_following;
+
   always_ff @(posedge clk) begin
-    if (scan_start)
+    for (int g = 0; g < 16; g++)
+      eligible_column[g] <= scan_first ? busy[g*16 + 2] : scan_eligible[g*16 + int'(following_next[3:0])];
+    following_commit <= lookup_hit & (scan_first ? lookup_slot == SLOT_W'(2) : lookup_slot == following_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_first)
       next_eligible <= busy[1] & ~(lookup_hit & (lookup_slot == SLOT_W'(1)));
     else
-      next_eligible <= scan_eligible[scan_following] & ~(lookup_hit & (lookup_slot == scan_following));
+      next_eligible <= eligible_column[scan_following[7:4]] & ~following_commit &
+                       ~(lookup_hit & (lookup_slot == scan_following));
   end
 
   assign head_slot = queue_entry[queue_head][SLOT_W+KEY_W-1:KEY_W];
@@ -218,22 +281,22 @@ module ctx_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    read1_slot <= read_slot;
-    read2_slot <= read1_slot;
-    key_word   <= key_rdata;
-    match_slot <= read2_slot;
-  end
-
-  // Key SEC-DED
-  assign key_data = key_word[KEY_DATA_W-1:0];
-
+  // Key SEC-DED, with the syndrome formed ahead of the read register
   always_comb begin
     for (int j = 0; j < KEY_HAMMING_W; j++)
-      key_syndrome[j] = ^(key_data & KEY_CHECK_MASK[j]) ^ key_word[KEY_DATA_W+j];
+      key_check[j] = ^(key_rdata[KEY_DATA_W-1:0] & KEY_CHECK_MASK[j]) ^ key_rdata[KEY_DATA_W+j];
   end
 
-  assign key_parity = ^key_word;
+  always_ff @(posedge clk) begin
+    read1_slot   <= read_slot;
+    read2_slot   <= read1_slot;
+    key_word     <= key_rdata[KEY_DATA_W-1:0];
+    key_syndrome <= key_check;
+    key_parity   <= ^key_rdata;
+    match_slot   <= read2_slot;
+  end
+
+  assign key_data = key_word;
 
   always_comb begin
     for (int i = 0; i < KEY_DATA_W; i++) begin
@@ -259,9 +322,9 @@ module ctx_bank
 
   // An uncorrectable key matches every scan
   assign key_match = key_double |
-                     ((key_fixed[KEY_LUN +: LUN_W] == scan_lun) &
-                      (~scan_use_queue | (key_fixed[KEY_QUEUE +: QUEUE_W] == scan_queue)) &
-                      (~scan_use_request | (key_fixed[KEY_REQUEST +: REQUEST_W] == scan_request_id)));
+                     ((key_fixed[KEY_LUN +: LUN_W] == criteria_lun) &
+                      (~criteria_use_queue | (key_fixed[KEY_QUEUE +: QUEUE_W] == criteria_queue)) &
+                      (~criteria_use_request | (key_fixed[KEY_REQUEST +: REQUEST_W] == criteria_request_id)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -322,18 +385,19 @@ module ctx_bank
     .rdata (body_rdata)
   );
 
-  always_ff @(posedge clk) begin
-    body_word <= body_rdata;
-  end
-
-  // The check runs beside the bank, so that only the syndrome and the few
-  // fields that the poster reads cross the die to the gather.
+  // The check is formed from the read data and registered with it beside
+  // the SRAM, whose read path has the slack, so that only the syndrome
+  // crosses the die to the gather.
   always_comb begin
     for (int j = 0; j < BODY_HAMMING_W; j++)
-      body_syndrome[j] = ^(body_word[BODY_DATA_W-1:0] & BODY_CHECK_MASK[j]) ^ body_word[BODY_DATA_W+j];
+      body_check[j] = ^(body_rdata[BODY_DATA_W-1:0] & BODY_CHECK_MASK[j]) ^ body_rdata[BODY_DATA_W+j];
   end
 
-  assign body_parity = ^body_word;
+  always_ff @(posedge clk) begin
+    body_word     <= body_rdata[BODY_DATA_W-1:0];
+    body_syndrome <= body_check;
+    body_parity   <= ^body_rdata;
+  end
 
   // --------------------------------------------------------------------------
   // Free slot finder
@@ -351,24 +415,27 @@ module ctx_bank
     end
   end
 
-  always_comb begin
-    first_group = '0;
-    for (int g = 15; g >= 0; g--)
-      if (group_free[g])
-        first_group = 4'(g);
-  end
-
-  assign any_free = |group_free;
-
+  // Each row's first free slot is registered here, and the first row is
+  // chosen on the way to the crossbar's register.
   always_ff @(posedge clk) begin
     if (rst)
       free_valid <= 1'b0;
     else
-      free_valid <= any_free;
+      free_valid <= |group_free;
   end
 
   always_ff @(posedge clk) begin
-    free_slot <= {first_group, group_first[first_group]};
+    group_free_q  <= group_free;
+    group_first_q <= group_first;
   end
+
+  always_comb begin
+    first_group = '0;
+    for (int g = 15; g >= 0; g--)
+      if (group_free_q[g])
+        first_group = 4'(g);
+  end
+
+  assign free_slot = {first_group, group_first_q[first_group]};
 
 endmodule

@@ -452,15 +452,9 @@ module pqi_engine
   logic [SLOT_W-1:0]             bank_lookup_slot;
   logic [BANKS-1:0]              bank_lookup_busy;
   logic [BANKS-1:0]              bank_lookup_abort;
-  logic [BANKS-1:0][BODY_W-1:0]  bank_body_word;
+  logic [BANKS-1:0][BODY_DATA_W-1:0] bank_body_word;
   logic [BANKS-1:0][BODY_HAMMING_W-1:0] bank_body_syndrome;
   logic [BANKS-1:0]              bank_body_parity;
-  logic                          bank_scan_start;
-  logic [QUEUE_W-1:0]            bank_scan_queue;
-  logic [REQUEST_W-1:0]          bank_scan_request_id;
-  logic [LUN_W-1:0]              bank_scan_lun;
-  logic                          bank_scan_use_queue;
-  logic                          bank_scan_use_request;
   logic [BANKS-1:0]              bank_scan_mark;
   logic [BANKS-1:0]              bank_scan_last;
   logic [BANKS-1:0]              bank_key_corrected;
@@ -532,12 +526,6 @@ module pqi_engine
     .cpl_body_busy          (cpl_body_busy),
     .ecc_body_corrected     (ecc_body_corrected),
     .ecc_body_uncorrectable (ecc_body_uncorrectable),
-    .scan_start             (scan_start),
-    .scan_queue             (scan_queue),
-    .scan_request_id        (scan_request_id),
-    .scan_lun               (scan_lun),
-    .scan_use_queue         (scan_use_queue),
-    .scan_use_request       (scan_use_request),
     .scan_done              (scan_done),
     .scan_marks             (scan_marks),
     .abort_commit_valid     (abort_commit_valid),
@@ -556,12 +544,6 @@ module pqi_engine
     .bank_body_word         (bank_body_word),
     .bank_body_syndrome     (bank_body_syndrome),
     .bank_body_parity       (bank_body_parity),
-    .bank_scan_start        (bank_scan_start),
-    .bank_scan_queue        (bank_scan_queue),
-    .bank_scan_request_id   (bank_scan_request_id),
-    .bank_scan_lun          (bank_scan_lun),
-    .bank_scan_use_queue    (bank_scan_use_queue),
-    .bank_scan_use_request  (bank_scan_use_request),
     .bank_scan_mark         (bank_scan_mark),
     .bank_scan_last         (bank_scan_last),
     .bank_key_corrected     (bank_key_corrected),
@@ -590,12 +572,12 @@ module pqi_engine
       .body_word            (bank_body_word[k]),
       .body_syndrome        (bank_body_syndrome[k]),
       .body_parity          (bank_body_parity[k]),
-      .scan_start           (bank_scan_start),
-      .scan_queue           (bank_scan_queue),
-      .scan_request_id      (bank_scan_request_id),
-      .scan_lun             (bank_scan_lun),
-      .scan_use_queue       (bank_scan_use_queue),
-      .scan_use_request     (bank_scan_use_request),
+      .scan_start           (scan_start),
+      .scan_queue           (scan_queue),
+      .scan_request_id      (scan_request_id),
+      .scan_lun             (scan_lun),
+      .scan_use_queue       (scan_use_queue),
+      .scan_use_request     (scan_use_request),
       .scan_mark            (bank_scan_mark[k]),
       .scan_last            (bank_scan_last[k]),
       .key_corrected        (bank_key_corrected[k]),

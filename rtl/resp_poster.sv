@@ -480,6 +480,7 @@ module resp_poster
 
   logic               db_valid;
   logic [QUEUE_W-1:0] db_queue;
+  logic [QUEUES-1:0]  db_select;
   logic [INDEX_W-1:0] db_index;
   logic [INDEX_W-1:0] db_delta;
   logic               consume_valid;
@@ -493,9 +494,12 @@ module resp_poster
       db_valid <= oq_db_valid;
   end
 
+  // The queue is also registered one-hot, so that the index lookups and
+  // updates below need no decoder behind the register
   always_ff @(posedge clk) begin
-    db_queue <= oq_db_queue;
-    db_index <= oq_db_index;
+    db_queue  <= oq_db_queue;
+    db_select <= QUEUES'(1) << oq_db_queue;
+    db_index  <= oq_db_index;
   end
 
   // Elements consumed by the host: (new CI - old CI) mod size, one stage
@@ -505,6 +509,8 @@ module resp_poster
   logic [INDEX_W-1:0] delta_new;
   logic [INDEX_W-1:0] delta_old;
   logic [INDEX_W-1:0] delta_last;
+  logic [INDEX_W-1:0] db_consumer;
+  logic [INDEX_W-1:0] db_last;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -516,8 +522,20 @@ module resp_poster
   always_ff @(posedge clk) begin
     delta_queue <= db_queue;
     delta_new   <= db_index;
-    delta_old   <= consumer[db_queue];
-    delta_last  <= last_index[db_queue];
+  end
+
+  always_comb begin
+    db_consumer = '0;
+    db_last     = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      db_consumer = db_consumer | (consumer[q] & {INDEX_W{db_select[q]}});
+      db_last     = db_last | (last_index[q] & {INDEX_W{db_select[q]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delta_old  <= db_consumer;
+    delta_last <= db_last;
   end
 
   assign db_delta = (delta_new >= delta_old) ? delta_new - delta_old
@@ -559,7 +577,7 @@ module resp_poster
       end else begin
         if (index_valid & (index_queue == QUEUE_W'(q)))
           producer[q] <= index_value;
-        if (db_valid & (db_queue == QUEUE_W'(q)))
+        if (db_valid & db_select[q])
           consumer[q] <= db_index;
       end
     end
@@ -775,16 +793,27 @@ module resp_poster
   // --------------------------------------------------------------------------
 
   logic [2:0]         n_elements;
-  logic [INDEX_W-1:0] used;
-  logic [INDEX_W-1:0] free_elements;
+  logic               producer_ahead;
+  (* keep *) logic [INDEX_W-1:0] free_ahead;
+  (* keep *) logic [INDEX_W-1:0] free_wrap;
+  logic               short_next;
+  logic               room_next;
   logic [INDEX_W-1:0] to_end;
   logic               wraps;
   logic [2:0]         first_run;
   logic [INDEX_W-1:0] producer_next;
 
-  assign n_elements    = elements(post_size);
-  assign used          = post_producer - post_consumer;
-  assign free_elements = (post_producer >= post_consumer) ? post_last - used : ~used;
+  // Free elements as one sum for each order of the indices, kept apart so
+  // that the order is not chosen ahead of the sum, and both thresholds
+  // taken before the choice
+  assign n_elements     = elements(post_size);
+  assign producer_ahead = post_producer >= post_consumer;
+  assign free_ahead     = post_last + post_consumer - post_producer;
+  assign free_wrap      = post_consumer - post_producer - 12'd1;
+  assign short_next     = producer_ahead ? free_ahead < INDEX_W'(n_elements)
+                                         : free_wrap < INDEX_W'(n_elements);
+  assign room_next      = producer_ahead ? free_ahead >= INDEX_W'(n_elements) + 12'd2
+                                         : free_wrap >= INDEX_W'(n_elements) + 12'd2;
   assign to_end        = post_last - post_producer;
   assign wraps         = {1'b0, to_end} < {10'b0, n_elements} - 13'd1;
   assign first_run     = (post_size <= 4'd1) ? 3'(to_end[1:0]) + 3'd1 : {1'b0, post_size[1:0]};
@@ -792,8 +821,7 @@ module resp_poster
                          ? INDEX_W'(n_elements) - 12'd1 - to_end
                          : post_producer + INDEX_W'(n_elements);
 
-  logic [INDEX_W:0]   free_after_next;
-  logic [INDEX_W:0]   free_after;
+  logic               space_short;
   logic [2:0]         run_end;
   logic [INDEX_W-1:0] index_next;
   logic               seg_sense;
@@ -806,12 +834,10 @@ module resp_poster
   (* keep *) logic    reserve_room;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign free_after_next = {1'b0, free_elements} - {10'b0, n_elements};
-
   always_ff @(posedge clk) begin
     if (engine == PREPARE) begin
-      free_after   <= free_after_next;
-      reserve_room <= post_tmf | (~free_after_next[INDEX_W] & (|free_after_next[INDEX_W-1:1]));
+      space_short  <= short_next;
+      reserve_room <= post_tmf | room_next;
       index_next   <= producer_next;
       seg_sense    <= post_sense;
       seg_enable   <= post_enable;
@@ -843,7 +869,7 @@ module resp_poster
   logic        job_space;
   logic        park_valid;
 
-  assign space_ok      = seg_enable & ~free_after[INDEX_W];
+  assign space_ok      = seg_enable & ~space_short;
   assign base          = queue_context[CTX_BASE + 4 +: 60];
   assign first_address = queue_context[CTX_NEXT_ADDRESS +: 60];
   assign address       = first_segment ? first_address : seg_address;
