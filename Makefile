@@ -18,6 +18,7 @@ include scripts/checks.mk
 include scripts/ci_gates.mk
 include eco/eco.mk
 include tests/formal/formal.mk
+include tests/retime/retime.mk
 
 .PHONY: all lint bench mutants ci signoff handoff clean
 

@@ -28,13 +28,15 @@ step() {
 mkdir -p build/ci
 
 # Tools
-step tools bash -c 'for tool in signoff verilator openroad klayout sby yices-smt2; do command -v $tool || exit 1; done'
+step tools bash -c 'for tool in signoff verilator openroad klayout sby yices-smt2 yosys git; do command -v $tool || exit 1; done'
 
 # Testbench, lock and design
 step bench make bench
 step mutants make mutants
 step room_proof make prove-room
 step room_proof_negative make prove-room-negative
+step retime make retime-check
+step retime_negative make retime-check-negative
 
 # Flow at full size
 step synth make synth
