@@ -173,7 +173,7 @@ module queue_fetch
   logic [QUEUES-1:0]   cfg_block_next;
   logic [QUEUE_W-1:0]  cfg_block_queue;
   logic                doorbell_valid;
-  logic [QUEUE_W-1:0]  doorbell_queue;
+  logic [QUEUES-1:0]   doorbell_select;
   logic [INDEX_W-1:0]  doorbell_index;
   logic [QUEUES-1:0]   nonempty;
   logic [QUEUES-1:0]   enabled;
@@ -415,8 +415,8 @@ module queue_fetch
       doorbell_valid <= 1'b0;
     else
       doorbell_valid <= iq_db_valid;
-    doorbell_queue <= iq_db_queue;
-    doorbell_index <= iq_db_index;
+    doorbell_select <= QUEUES'(1) << iq_db_queue;
+    doorbell_index  <= iq_db_index;
   end
 
   // Releases are registered at the input
@@ -436,7 +436,7 @@ module queue_fetch
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      doorbell_hit[q]   = doorbell_valid & (doorbell_queue == QUEUE_W'(q));
+      doorbell_hit[q]   = doorbell_valid & doorbell_select[q];
       commit_onehot[q]  = c2_queue == QUEUE_W'(q);
       commit_hit[q]     = c2_valid & commit_onehot[q];
       release_hit[q]    = release_valid & (release_queue == QUEUE_W'(q));
@@ -455,12 +455,12 @@ module queue_fetch
   end
 
   // Emptiness is compared only for the queues that a doorbell or a commit
-  // changes
+  // changes. The doorbell's queue is also registered one-hot, so that its
+  // CI lookup needs no decoder behind the register.
   always_comb begin
     doorbell_ci = '0;
     for (int q = 0; q < QUEUES; q++)
-      if (doorbell_queue == QUEUE_W'(q))
-        doorbell_ci = ci[q];
+      doorbell_ci = doorbell_ci | (ci[q] & {INDEX_W{doorbell_select[q]}});
   end
 
   assign doorbell_moves        = doorbell_index != doorbell_ci;

@@ -2,7 +2,7 @@
 # retime.mk : split registers against the release before the split
 # ============================================================================
 
-# The bank and the poster were split at their registers after this commit,
+# The bank, the poster and the fetch were split at their registers after this commit,
 # with the same behaviour at every port in every cycle. Each is compared
 # with its copy from that commit on random inputs, and the poster's space
 # arithmetic is proved equal for every input.
@@ -18,10 +18,12 @@ RETIME_POSTER_RTL = rtl/pqi_pkg.sv rtl/models/fakeram_256x64.sv rtl/models/faker
                     rtl/sram_256x64.sv rtl/sram_64x256.sv rtl/resp_poster_room.sv \
                     rtl/resp_poster_coalesce.sv rtl/resp_poster_wdata.sv
 
+RETIME_FETCH_RTL  = rtl/pqi_pkg.sv rtl/models/fakeram7_64x256.sv rtl/sram_64x256.sv
+
 VERILATE_RETIME = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
                   --x-assign 0 --x-initial 0
 
-.PHONY: retime-check retime-check-negative retime-references retime-fault-bank retime-fault-poster
+.PHONY: retime-check retime-check-negative retime-references retime-fault-bank retime-fault-poster retime-fault-fetch
 
 # The references are committed, since a checkout may lack the history.
 # $(call retime_reference,file,module): the file at the base commit, renamed
@@ -45,21 +47,28 @@ space_prove = yosys -q -p "read_slang $(1); prep -top space_check; flatten; sat 
 retime-references:
 	$(call retime_reference,rtl/ctx_bank.sv,ctx_bank)
 	$(call retime_reference,rtl/resp_poster.sv,resp_poster)
+	$(call retime_reference,rtl/queue_fetch.sv,queue_fetch)
 
-$(RETIME_BUILD)/poster_retime_tb.sv: rtl/resp_poster.sv $(RETIME_SOURCE)/poster_harness.py
+$(RETIME_BUILD)/queue_fetch_retime_tb.sv: rtl/queue_fetch.sv $(RETIME_SOURCE)/harness.py
 	mkdir -p $(RETIME_BUILD)
-	python3 $(RETIME_SOURCE)/poster_harness.py rtl/resp_poster.sv $@
+	python3 $(RETIME_SOURCE)/harness.py rtl/queue_fetch.sv queue_fetch $@
 
-retime-check: $(RETIME_BUILD)/poster_retime_tb.sv
+$(RETIME_BUILD)/resp_poster_retime_tb.sv: rtl/resp_poster.sv $(RETIME_SOURCE)/harness.py
+	mkdir -p $(RETIME_BUILD)
+	python3 $(RETIME_SOURCE)/harness.py rtl/resp_poster.sv resp_poster $@
+
+retime-check: $(RETIME_BUILD)/resp_poster_retime_tb.sv $(RETIME_BUILD)/queue_fetch_retime_tb.sv
 	$(call retime_run,bank_retime,bank_retime_tb,$(RETIME_BANK_RTL) $(RETIME_SOURCE)/ctx_bank_ref.sv \
 	  rtl/ctx_bank.sv $(RETIME_SOURCE)/bank_retime_tb.sv,$(RETIME_BUILD)/bank.log)
-	$(call retime_run,poster_retime,poster_retime_tb,$(RETIME_POSTER_RTL) $(RETIME_SOURCE)/resp_poster_ref.sv \
-	  rtl/resp_poster.sv $(RETIME_BUILD)/poster_retime_tb.sv,$(RETIME_BUILD)/poster.log)
+	$(call retime_run,poster_retime,resp_poster_retime_tb,$(RETIME_POSTER_RTL) $(RETIME_SOURCE)/resp_poster_ref.sv \
+	  rtl/resp_poster.sv $(RETIME_BUILD)/resp_poster_retime_tb.sv,$(RETIME_BUILD)/poster.log)
+	$(call retime_run,fetch_retime,queue_fetch_retime_tb,$(RETIME_FETCH_RTL) $(RETIME_SOURCE)/queue_fetch_ref.sv \
+	  rtl/queue_fetch.sv $(RETIME_BUILD)/queue_fetch_retime_tb.sv,$(RETIME_BUILD)/fetch.log)
 	$(call space_prove,$(RETIME_SOURCE)/space_check.sv)
-	@echo "retime-check: bank and poster equal to the base, space arithmetic proved"
+	@echo "retime-check: bank, poster and fetch equal to the base, space arithmetic proved"
 
 # A planted fault in each must fail, each by its own verdict
-retime-check-negative: $(RETIME_BUILD)/poster_retime_tb.sv
+retime-check-negative: $(RETIME_BUILD)/resp_poster_retime_tb.sv $(RETIME_BUILD)/queue_fetch_retime_tb.sv
 	sed 's/ & ~following_commit &/ \&/' rtl/ctx_bank.sv > $(RETIME_BUILD)/ctx_bank_fault.sv
 	! cmp -s rtl/ctx_bank.sv $(RETIME_BUILD)/ctx_bank_fault.sv
 	! $(MAKE) --no-print-directory -f $(RETIME_SOURCE)/retime.mk RETIME_SEEDS=1 retime-fault-bank
@@ -69,6 +78,11 @@ retime-check-negative: $(RETIME_BUILD)/poster_retime_tb.sv
 	! cmp -s rtl/resp_poster.sv $(RETIME_BUILD)/resp_poster_fault.sv
 	! $(MAKE) --no-print-directory -f $(RETIME_SOURCE)/retime.mk RETIME_SEEDS=1 retime-fault-poster
 	grep -q '^RETIME FAIL' $(RETIME_BUILD)/poster_fault.log.1
+	sed 's/doorbell_ci = doorbell_ci | (ci\[q\]/doorbell_ci = doorbell_ci | (pi[q]/' \
+	  rtl/queue_fetch.sv > $(RETIME_BUILD)/queue_fetch_fault.sv
+	! cmp -s rtl/queue_fetch.sv $(RETIME_BUILD)/queue_fetch_fault.sv
+	! $(MAKE) --no-print-directory -f $(RETIME_SOURCE)/retime.mk RETIME_SEEDS=1 retime-fault-fetch
+	grep -q '^RETIME FAIL' $(RETIME_BUILD)/fetch_fault.log.1
 	sed 's/free_wrap  = post_consumer - post_producer - 12.d1;/free_wrap  = post_consumer - post_producer;/' \
 	  $(RETIME_SOURCE)/space_check.sv > $(RETIME_BUILD)/space_fault.sv
 	! cmp -s $(RETIME_SOURCE)/space_check.sv $(RETIME_BUILD)/space_fault.sv
@@ -81,5 +95,9 @@ retime-fault-bank:
 	  $(RETIME_BUILD)/ctx_bank_fault.sv $(RETIME_SOURCE)/bank_retime_tb.sv,$(RETIME_BUILD)/bank_fault.log)
 
 retime-fault-poster:
-	$(call retime_run,poster_fault,poster_retime_tb,$(RETIME_POSTER_RTL) $(RETIME_SOURCE)/resp_poster_ref.sv \
-	  $(RETIME_BUILD)/resp_poster_fault.sv $(RETIME_BUILD)/poster_retime_tb.sv,$(RETIME_BUILD)/poster_fault.log)
+	$(call retime_run,poster_fault,resp_poster_retime_tb,$(RETIME_POSTER_RTL) $(RETIME_SOURCE)/resp_poster_ref.sv \
+	  $(RETIME_BUILD)/resp_poster_fault.sv $(RETIME_BUILD)/resp_poster_retime_tb.sv,$(RETIME_BUILD)/poster_fault.log)
+
+retime-fault-fetch:
+	$(call retime_run,fetch_fault,queue_fetch_retime_tb,$(RETIME_FETCH_RTL) $(RETIME_SOURCE)/queue_fetch_ref.sv \
+	  $(RETIME_BUILD)/queue_fetch_fault.sv $(RETIME_BUILD)/queue_fetch_retime_tb.sv,$(RETIME_BUILD)/fetch_fault.log)
