@@ -878,13 +878,16 @@ module test_program
 
     // Every pair in turn: a context read as the last configuration access
     // before the first doorbell, then exact admission into a 4-element OQ
-    // after a word-2 rewrite that follows an OQ doorbell of the same pair
+    // after a word-2 rewrite that follows an OQ doorbell of the same pair,
+    // then that OQ filled after a second rewrite
     quiet_bus();
     cpl_delay_min = 8;
     cpl_delay_max = 30;
     for (int q = 0; q < NQ && errors == 0; q++) begin
       int first [$];
+      int fill [$];
       first.delete();
+      fill.delete();
       if (iq[q].enabled)
         disable_pair(q);
       setup_pair(q, 16, 64, 0, 4, 64, 0, 1, 0, 1);
@@ -901,6 +904,22 @@ module test_program
       cfg_sync();
       expect_admission(q, 3, $sformatf("pair %0d after a word-2 rewrite", q));
       wait_idle(3000, $sformatf("pair %0d", q));
+
+      // Fill after a second rewrite
+      // The last OQ doorbell left CI at 2, and the rewrite must take both
+      // indices to 0. The host stays stalled, so no consumer doorbell can
+      // retry a response found short of space, and all three responses
+      // must be written on the space that the restart gave.
+      restore_pair(q);
+      cfg_sync();
+      oq_stall[q] = 1;
+      for (int i = 0; i < 3; i++)
+        fill.push_back(submit_command(q, urange(0, 31)));
+      ring_iq(q);
+      foreach (fill[i])
+        wait_state(fill[i], ST_RESPONDED, 1000, $sformatf("pair %0d filled after a second word-2 rewrite", q));
+      oq_stall[q] = 0;
+      wait_idle(3000, $sformatf("pair %0d filled", q));
     end
   endtask
 
