@@ -229,7 +229,9 @@ if {"abort" in $changes} {
 # check alone, so every logic load of its output outside the register's own
 # hold loop moves to seg_enable & reserve_room in the same sense: a spare
 # NOR2 of the two QN outputs gives the product, and a spare inverter its
-# complement for loads of QN. The hold loop and the scan input stay.
+# complement for loads of QN. The hold loop and the scan input stay. Where
+# synthesis shares the hold loop's inverter with the space check, the
+# inverter's other loads take the product itself.
 if {"reserve" in $changes} {
   set enable_register [register u_resp_poster.seg_enable]
   set room_register   [register u_resp_poster.reserve_room]
@@ -239,6 +241,7 @@ if {"reserve" in $changes} {
   set enable_d    [[$enable_register findITerm D] getNet]
   set enable_cone [fanin_cone $enable_d]
   set enable_loads {}
+  set enable_true_loads {}
   foreach iterm [$enable_output getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
@@ -249,12 +252,20 @@ if {"reserve" in $changes} {
     }
     if {[dict exists $enable_cone [$inst getName]]} {
       set output [[$inst findITerm Y] getNet]
+      set inverter [string match INV* [[$inst getMaster] getName]]
       foreach next [$output getITerms] {
         if {[$next getIoType] ne "INPUT"} continue
         set next_inst [$next getInst]
-        if {$next_inst eq $enable_register && [[$next getMTerm] getName] eq "D"} continue
+        set next_pin  [[$next getMTerm] getName]
+        if {$next_inst eq $enable_register && $next_pin eq "D"} continue
         if {[dict exists $enable_cone [$next_inst getName]]} continue
-        error "eco: [$inst getName] holds seg_enable and also feeds [$next_inst getName]"
+        if {!$inverter || [$next_inst findITerm CLK] ne "NULL"} {
+          error "eco: [$inst getName] holds seg_enable and also feeds [$next_inst getName]"
+        }
+        lappend enable_true_loads [list $next_inst $next_pin]
+        puts "eco: space check reads seg_enable at [$next_inst getName]/$next_pin behind the hold loop's [$inst getName]"
+        set next_output [$next_inst findITerm Y]
+        if {$next_output ne "NULL" && [$next_output getNet] ne "NULL"} { lappend before_nets [[$next_output getNet] getName] }
       }
       puts "eco: [$inst getName]/$pin holds seg_enable, stays"
       continue
@@ -264,7 +275,7 @@ if {"reserve" in $changes} {
     set output [$inst findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend before_nets [[$output getNet] getName] }
   }
-  if {![llength $enable_loads]} { error "eco: no logic load of seg_enable" }
+  if {![llength $enable_loads] && ![llength $enable_true_loads]} { error "eco: no logic load of seg_enable" }
 }
 
 # ----------------------------------------------------------------------------
@@ -296,24 +307,33 @@ if {"abort" in $changes} {
 
 if {"reserve" in $changes} {
   set change  reserve
-  set anchors [concat [list $enable_register $room_register] [lmap load $enable_loads {lindex $load 0}]]
+  set anchors [concat [list $enable_register $room_register] [lmap load [concat $enable_loads $enable_true_loads] {lindex $load 0}]]
   set room_n  [sensed $room_register 1 $anchors room_n]
   set gate [take_spare NOR2x1_ASAP7_75t_R $anchors]
   set space_net [new_net space_room]
   repin $gate A $enable_output
   repin $gate B $room_n
   repin $gate Y $space_net
-  set inverter [take_spare INVx1_ASAP7_75t_R [concat [list $gate] [lmap load $enable_loads {lindex $load 0}]]]
-  set space_n [new_net space_room_n]
-  repin $inverter A $space_net
-  repin $inverter Y $space_n
+  if {[llength $enable_loads]} {
+    set inverter [take_spare INVx1_ASAP7_75t_R [concat [list $gate] [lmap load $enable_loads {lindex $load 0}]]]
+    set space_n [new_net space_room_n]
+    repin $inverter A $space_net
+    repin $inverter Y $space_n
+    lappend after_nets [$space_n getName]
+  }
   foreach load $enable_loads {
     lassign $load inst pin
     repin $inst $pin $space_n
     set output [$inst findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend after_nets [[$output getNet] getName] }
   }
-  lappend after_nets [$space_net getName] [$space_n getName]
+  foreach load $enable_true_loads {
+    lassign $load inst pin
+    repin $inst $pin $space_net
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend after_nets [[$output getNet] getName] }
+  }
+  lappend after_nets [$space_net getName]
 }
 
 # ----------------------------------------------------------------------------
