@@ -175,12 +175,13 @@ applies its own. The following ports have no arcs: ``scan_en`` and
 inputs that the block does not read. Scan shift has no timing view. The chip
 times shift paths through the block from the netlist and SPEF.
 
-Without the driving cell, the session that writes the slow view of layout_012
-reads hold slacks down to -7.1 ps (on layout_011, -10.3 ps at the
-pass-through input ``pt_in_enable[28]``), since an ideal input edge comes
-sooner than the driving cell's. Sign-off passes them with its driving cell. The chip must
-give those inputs at least that much driver and wire delay, as the hold
-checks of the view state.
+Without the driving cell, the session that writes the slow view reads hold
+slacks that depend on the layout, since an ideal input edge comes sooner than
+the driving cell's. The worst is +2.0 ps on layout_014, and was -7.1 ps on
+layout_012 and -10.3 ps on layout_011 (at the pass-through input
+``pt_in_enable[28]``). Sign-off passes them with its driving cell. The chip
+must give the block's inputs the driver and wire delay that the hold checks
+of the views assume.
 
 7.3 Spare-cell map
 ------------------

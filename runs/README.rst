@@ -55,6 +55,13 @@ layout_012 place   placement     -210.7   -8243     -6.1     n/a             n/a
 layout_012 cts     clock tree    -5.8     -20.6     11.4     n/a             n/a    18169
 layout_012 final   final         18.0     0         12.0     none            0      18370
 revb_003           respin        18.0     0         12.0     none            0      18370
+layout_013 place   placement     -181.4   -11429    -6.2     n/a             n/a    18395
+layout_013 cts     clock tree    -4.8     -4.8      13.8     n/a             n/a    18951
+layout_013 final   final         -229.1   -36069    12.2     none            0      19336
+layout_014 place   placement     -123.4   -6349     -5.4     n/a             n/a    18362
+layout_014 cts     clock tree    -1.5     -2.4      13.9     n/a             n/a    18902
+layout_014 final   final         11.7     0         12.0     none            0      19095
+revb_004           respin        11.7     0         12.0     none            0      19095
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -97,11 +104,27 @@ revb_003           respin        18.0     0         12.0     none            0  
 
 ``layout_012.rst``
     The clock routed on M5 and up, the layers that its estimates assume.
-    The port spread on the routed layout falls from 33.6 to 23.5 ps. The
-    final layout of revision A.
+    The port spread on the routed layout falls from 33.6 to 23.5 ps.
+    Superseded by layout_014.
 
 ``revb_003.rst``
     Revision B respun on layout_012 from the same spare-cell script.
+
+``placed_paths.rst``
+    Placed setup of the release before and after the split registers, each
+    placed at three densities, with the failing paths grouped.
+
+``layout_013.rst``
+    The split registers, routed: setup missed by 229.1 ps on the fetch's
+    doorbell lookup. Not kept.
+
+``layout_014.rst``
+    The split registers with the fetch's doorbell queue registered one-hot,
+    and key write queues of 8 entries. The final layout of revision A.
+
+``revb_004.rst``
+    Revision B respun on layout_014. The script now also moves the loads of
+    an inverter that the space check shares with the hold loop.
 
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.

@@ -5,7 +5,7 @@
 layout_012: revision A with the clock routed on M5 and up
 =========================================================
 
-layout_012 is the final layout of revision A. Its RTL is that of
+layout_012 was the final layout of revision A until layout_014. Its RTL is that of
 layout_011 (commit 4c23f1f), and its flow (commit 2a1e91a) differs in one
 setting, the lowest routing layer of the clock.
 

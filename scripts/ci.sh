@@ -37,6 +37,7 @@ step room_proof make prove-room
 step room_proof_negative make prove-room-negative
 step retime make retime-check
 step retime_negative make retime-check-negative
+step keyqueue make keyqueue
 
 # Flow at full size
 step synth make synth
