@@ -378,7 +378,7 @@
        setup_pair(9, 4096, 16, 4096 - 32, 4096, 16, 16, 8, 200, 1);
        cfg_sync();
        traffic_queues.delete();
-@@ -679,7 +807,7 @@
+@@ -836,7 +964,7 @@
          fail($sformatf("OQ %0d: only %0d responses while OQ 0 and 1 were full", q, oq_count[q] - start_count[q]));
        during += oq_count[q] - start_count[q];
      end
@@ -387,9 +387,26 @@
      if (!oq_full_seen[0] || !oq_full_seen[1])
        fail($sformatf("stalled OQs never filled (OQ 0 %0d, OQ 1 %0d)", oq_full_seen[0], oq_full_seen[1]));
      if (iq_ci[0] == iq_pi[0] && iq_ci[1] == iq_pi[1])
-@@ -718,6 +846,103 @@
-       expect_admission(q, 3, $sformatf("pair %0d after a word-2 rewrite", q));
-       wait_idle(3000, $sformatf("pair %0d", q));
+@@ -908,12 +1036,13 @@
+       // Fill after a second rewrite
+       // The last OQ doorbell left CI at 2, and the rewrite must take both
+       // indices to 0. The host stays stalled, so no consumer doorbell can
+-      // retry a response found short of space, and all three responses
+-      // must be written on the space that the restart gave.
++      // retry a response found short of space, and all responses that the
++      // outbound reserve leaves room for must be written on the space that
++      // the restart gave.
+       restore_pair(q);
+       cfg_sync();
+       oq_stall[q] = 1;
+-      for (int i = 0; i < 3; i++)
++      for (int i = 0; i < 3 - OQ_RESERVE; i++)
+         fill.push_back(submit_command(q, urange(0, 31)));
+       ring_iq(q);
+       foreach (fill[i])
+@@ -921,6 +1050,103 @@
+       oq_stall[q] = 0;
+       wait_idle(3000, $sformatf("pair %0d filled", q));
      end
 +
 +    // Revision B's reserve for n = 1, 2 and 4, then traffic with TMFs on
@@ -491,7 +508,7 @@
    endtask
  
    // Queue set-up by packets, every register kind, RC clearing, interrupts
-@@ -1374,8 +1599,9 @@
+@@ -1577,8 +1803,9 @@
      int        start_pi;
      quiet_bus();
  
@@ -503,7 +520,7 @@
      cfg_sync();
      a = submit_command(1, 0);
      ring_iq(1);
-@@ -1384,17 +1610,20 @@
+@@ -1587,17 +1814,20 @@
        fail($sformatf("CX1: response not at OQ 1 element 0 (PI %0d)", oq_pi[1]));
      wait_idle(3000, "CX1");
  
@@ -530,7 +547,7 @@
      oq_stall[0] = 0;
      wait_state(t2, ST_RESPONDED, 3000, "CX2 second TMF");
      wait_idle(3000, "CX2");
-@@ -1417,6 +1646,13 @@
+@@ -1620,6 +1850,13 @@
      wait_all_fetched(x, 3000);
      ftl_release_all(1);
      wait_state(c, ST_RESPONDED, 200, "CX3 command on the other queue");
@@ -544,7 +561,7 @@
      wait_state(b, ST_RESPONDED, 200, "CX3 last free elements");
      ftl_hold = 0;
      oq_stall[2] = 0;
-@@ -1448,7 +1684,8 @@
+@@ -1651,7 +1888,8 @@
      x = '{d};
      expect_aborted(x, 0, "CX4 command behind T3");
  
@@ -554,7 +571,7 @@
      list.delete();
      ftl_hold = 1;
      drop_pct = 0;
-@@ -1483,6 +1720,23 @@
+@@ -1686,6 +1924,23 @@
      ftl_release_all(50);
      wait_idle(3000, "CX8");
      expect_aborted(list, 1, "CX8 dropped task");
@@ -578,7 +595,7 @@
    endtask
  
    // Everything random
-@@ -1511,7 +1765,7 @@
+@@ -1714,7 +1969,7 @@
        ie = 16 * urange(1, 8);
        oe = 16 * urange(1, 8);
        setup_pair(qq, urange((64 + ie - 1) / ie + 1, 40), ie, 16 * urange(0, 255),
