@@ -12,75 +12,87 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: both revisions pass the sign-off command. Revision A: SIGNOFF
-PASS, run `full012` on layout_012. Revision B, respun on layout_012 from
-spare cells (revb_003): SIGNOFF PASS, run `revb_full003`, and its GDS
-differs from revision A's only in metal and via layers. Both runs are from
-commit 2a1e91a.** The open items are listed below the table.
+**Status: revision A: SIGNOFF PASS, run `full014` on layout_014 (commit
+7873e46). Revision B, respun on layout_014 from spare cells (revb_004): its
+GDS differs from revision A's only in metal and via layers, and its whole
+sign-off `revb_full004` (commit fb73b30) had passed every check up to the
+gate-level simulation when this was written, with drc, mutants and the
+constraint checks still running. It is not signed off until that run
+ends SIGNOFF PASS. Its first whole run, from commit acc8881, failed only
+the bench step since fixed in fb73b30.** The open items are
+listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. One change
-followed, for a failing test: a consumer doorbell in the cycle in which a
-response is parked now retries it (commits 56c6953 and 4c23f1f). The
-outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052 2.160
-to 339.066 170.370 um (623 rows of 6,241 sites).
+from a report, a review or a failing test, named in its commit. These
+changes followed:
+
+- a consumer doorbell in the cycle in which a response is parked now
+  retries it, for a failing test (commits 56c6953 and 4c23f1f);
+- key write queues of 8 entries below 8 banks, for the failing key write
+  queue run (commit cace0f9);
+- bank, poster and fetch paths split at their registers with every port's
+  cycle behaviour kept, for the placed and routed timing reports (commits
+  54cd314 and 95ac6f1, checked by `make retime-check`).
+
+The outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052
+2.160 to 339.066 170.370 um (623 rows of 6,241 sites).
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. `full012` is a
-whole `signoff run` of layout_012 and `revb_full003` one of revision B, each
-from a clean checkout of commit 2a1e91a (`runs/signoff_full012.rst`,
-`runs/signoff_revb_full003.rst`); `layout_012` and `revb_003` are the flow's
-own runs (`runs/layout_012.rst`, `runs/revb_003.rst`).
+Each figure names the commit and the run that produced it. `full014` is a
+whole `signoff run` of layout_014 from a clean checkout of commit 7873e46,
+and `revb_full004` one of revision B from commit acc8881
+(`runs/signoff_full014.rst`, `runs/signoff_revb_full004.rst`); `layout_014`
+and `revb_004` are the flow's own runs (`runs/layout_014.rst`,
+`runs/revb_004.rst`), whose RTL is that of commit 95ac6f1.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 2a1e91a, full012 |
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +21.1 ps func, +95.8 ps shift | 2a1e91a, full012 |
-| Hold at SS, TT and FF | WNS >= 0 | +11.7 ps (FF), +27.8 ps at SS | 2a1e91a, full012 |
-| Slew, capacitance | Liberty limits | 0 pins over, worst slew 297 ps of 320 | 2a1e91a, full012 |
-| Clock slew at TT | 60 ps | 49.8 ps | 2a1e91a, full012 |
-| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 24.9 ps at SS, 17.5 at TT, 13.8 at FF | 2a1e91a, full012 |
-| Port spread on the routed layout, own check | 30 ps | 23.5 ps slow, 16.9 ps fast | 2a1e91a, layout_012 |
-| Static IR drop per rail | at most 3% | 2.35% VDD, 1.79% VSS at the bump points | 2a1e91a, full012 |
-| Power, workload at TT | (figure) | 155.8 mW | 2a1e91a, full012 |
-| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 2a1e91a, full012 |
-| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 2a1e91a, full012 |
-| Completion to response write | at most 7 cycles | 6 cycles | 2a1e91a, full012 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | 2a1e91a, full012 |
-| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 2a1e91a, full012 |
-| Mutants caught | at least 85% | 29 of 30 (96.7%); the survivor proved unobservable by the room reset proof | 2a1e91a, full012; dc8799c, `make prove-room` |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.5% | 2a1e91a, full012 |
-| Placed instances with spares | about 85,000 | 127,079 at BANKS = 6, **over** | 2a1e91a, layout_012 |
-| Placed setup at SS before the tree | about -42 ps | -210.7 ps on layout_012, -132.7 ps on layout_011 (same RTL), **over** | 2a1e91a, layout_012; 3f7b10d, layout_011 |
-| Synthesized cells | at most 1.5 x 170,000 | 101,138 (sign-off's count) | 2a1e91a, full012 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | 2a1e91a, layout_012 |
-| SLVT share of cells | at most 32% | 7.4% | 2a1e91a, layout_012 |
-| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 60.1% of the core at the floorplan, 63.4% after placement | 2a1e91a, layout_012 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.19% final, 20.6 um, 82 clusters | 2a1e91a, layout_012 |
-| Router violations | 0 | 0 | 2a1e91a, layout_012 |
-| Revision B, at most 30 gates a change | metal only | 2 and 3 gates, 3 spare cells, 0 cells added, moved or resized | 2a1e91a, revb_003 |
-| Revision B's GDS against A's | metal and vias only | 343 shapes removed, 464 added, all metal or via | 2a1e91a, revb_003 |
-| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen included; setup +21.1 ps, hold +11.7 ps | 2a1e91a, revb_full003 |
+| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 7873e46, full014 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +7.7 ps func, +279.6 ps shift | 7873e46, full014 |
+| Hold at SS, TT and FF | WNS >= 0 | +11.9 ps (FF), +24.2 ps at SS | 7873e46, full014 |
+| Slew, capacitance | Liberty limits | 0 pins over, worst slew 313 ps of 320 | 7873e46, full014 |
+| Clock slew at TT | 60 ps | 50.2 ps | 7873e46, full014 |
+| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 13.1 ps at SS, 8.8 at TT, 10.2 at FF | 7873e46, full014 |
+| Port spread on the routed layout, own check | 30 ps | 23.3 ps slow, 18.3 ps fast | 95ac6f1, layout_014 |
+| Static IR drop per rail | at most 3% | 2.34% VDD, 1.78% VSS at the bump points | 7873e46, full014 |
+| Power, workload at TT | (figure) | 158.7 mW | 7873e46, full014 |
+| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 7873e46, full014 |
+| Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.73 cycles (9.04 with 4-entry key write queues) | cace0f9 and acc8881, `make keyqueue`; 8827e5a for 9.04 |
+| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 7873e46, full014 |
+| Completion to response write | at most 7 cycles | 6 cycles | 7873e46, full014 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | 7873e46, full014 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 7873e46, full014 |
+| Mutants caught | at least 85% | 29 of 30 (96.7%), control 20 of 20; the survivor proved unobservable by the room reset proof | 7873e46, full014; `make prove-room` |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.5% | 7873e46, full014 |
+| Placed instances with spares | about 85,000 | 129,710 at BANKS = 6, **over** | 95ac6f1, layout_014 |
+| Placed setup at SS before the tree | about -42 ps | -123.4 ps on layout_014; -94.3 to -181.4 ps over three densities of the split RTL, -210.7 to -251.4 ps before; **over** | 95ac6f1, layout_014; `runs/placed_paths.rst` |
+| Synthesized cells | at most 1.5 x 170,000 | 103,124 (sign-off's count) | 7873e46, full014 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | 95ac6f1, layout_014 |
+| SLVT share of cells | at most 32% | 5.6% | 95ac6f1, layout_014 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 64.7% after placement | 95ac6f1, layout_014 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.30% final, 21.3 um, 82 clusters | 95ac6f1, layout_014 |
+| Router violations | 0 | 0 | 95ac6f1, layout_014 |
+| Revision B, at most 30 gates a change | metal only | 2 and 2 gates, 2 spare cells, 0 cells added, moved or resized | acc8881, revb_004 |
+| Revision B's GDS against A's | metal and vias only | 428 shapes removed, 642 added, all metal or via | acc8881, revb_004 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | **pending**: run in progress; the first run failed oqfull's new step, fixed in fb73b30 | fb73b30, revb_full004 |
 
 ## Open items
 
-- Size: 127,079 placed instances against about 85,000, at the smallest
-  number of banks the plan allows (6). The registers of the per-queue state
-  of the poster (7,527) and the fetch (4,220) and the banks (7,008) set the
-  count, with 13,859 repair buffers on layout_011. Storing the per-queue
-  indices in SRAM would be the next step, and needs a new RTL release.
-- Placed setup before the tree: -132.7 ps at SS on layout_011 and
-  -210.7 ps on layout_012, whose placement is a new draw of the same
-  netlist, against the aim of about -42 ps. On layout_011, 80 endpoints
-  missed, in six groups: the bank lookup from the poster's completion pin
-  register (-132.7 ps), the body read registers through the ECC correction
-  to the crossbar (-99.0 ps), the scan's next-eligible choice (-73.8 ps),
-  the free finder (-72.5 ps), the scan address into the key SRAM (-59.6 ps)
-  and a configuration write into the poster's consumer index (-51.7 ps).
-  Each needs a pipeline stage or a new structure in the RTL, and the first
-  two would change the latencies of the specification. Timing closes after
-  the clock tree and at sign-off.
+- Size: 129,710 placed instances against about 85,000, at the smallest
+  number of banks the plan allows (6). The per-queue state of the poster
+  and the fetch and the banks' slot flops set the count, with the repair
+  buffers. Storing the per-queue indices in SRAM would be the next step,
+  and needs a new RTL release. The key write queues of 8 entries and the
+  split registers added 2,631 placed cells to layout_012's 127,079.
+- Placed setup before the tree: -123.4 ps at SS on layout_014 against the
+  aim of about -42 ps. Placed at three densities, the split RTL gave -94.3
+  to -181.4 ps, and the release before it -210.7 to -251.4 ps
+  (`runs/placed_paths.rst`). No bank path is among the worst any more. The
+  remaining groups are the poster's space check and start stage, its
+  coalescing vectors, its room unit and the fetch's CI select, each a
+  64-way per-queue select behind a register. Timing closes after the clock
+  tree and at sign-off.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
   are not read, as the interface specification states. They are listed
@@ -95,11 +107,17 @@ own runs (`runs/layout_012.rst`, `runs/revb_003.rst`).
 - The testbench makes a normal response of revision A wait for space only
   by a consumer index that steps back, since admission otherwise leaves
   every response its elements. The doorbell retry is tested that way.
-- The key write queue of 4 entries a bank was argued for 8 or more banks.
-  At BANKS = 6, `+test=fullbanks` passes, but the argument does not cover
-  it.
-- The flow's own drop analysis, with its default activity, reads 3.31% VDD
-  and 3.28% VSS on layout_012. Sign-off's drop check, with the workload's
+- The command interval has no margin on an ideal bus. With every ready
+  high and a fixed read latency of 2 cycles, the fetch took exactly one
+  command every 8.00 cycles without scans, and 8.04 to 8.21 cycles with
+  scans back to back, where the fence between scans costs the difference.
+  This was seen in scratch builds of the key write queue run and is not a
+  committed test. The committed runs use the workload's bus and pass.
+- The retime check compares the split modules with the release before on
+  random inputs, not by proof, and reaches the poster's space arithmetic
+  rarely, which its own SAT proof covers.
+- The flow's own drop analysis, with its default activity, reads 3.27% VDD
+  and 3.04% VSS on layout_014. Sign-off's drop check, with the workload's
   activity, judges the drop and passes.
 
 `signoff/pending` is empty: no sign-off item is waived.
@@ -130,6 +148,8 @@ verdict SIGNOFF PASS counts as signed off.
 | `make scan-shift`, `xcheck`, `equiv`, `measure` | the project's own checks |
 | `make model` | the protocol models (outside CI) |
 | `make prove-room`, `prove-room-negative` | the room reset proof and its negative cases |
+| `make retime-check`, `retime-check-negative` | the split registers against the release before, and planted faults |
+| `make keyqueue` | the key write queue run, outside the sign-off's twelve |
 | `make signoff` | the whole flow and the full sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make revb-bench`, `revb`, `revb-check` | revision B: its testbench, the respin on revision A's routed database, and its layer, frozen and equivalence checks |
