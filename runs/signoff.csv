@@ -22,16 +22,16 @@ pqi_engine-revb,bench_cycles,17326
 pqi_engine-revb,bench_response_interval_cycles,7.74
 pqi_engine-revb,bench_response_latency_cycles,6
 pqi_engine-revb,bench_scan_latency_cycles,262
-pqi_engine-revb,cell_area_um2,18370.3
+pqi_engine-revb,cell_area_um2,19094.7
 pqi_engine-revb,core_area_um2,56689.1
 pqi_engine-revb,die_area_um2,58854.1
 pqi_engine-revb,excepted_endpoints,184
 pqi_engine-revb,exceptions,14
-pqi_engine-revb,hold_slack_ns,0.011717
+pqi_engine-revb,hold_slack_ns,0.011852
 pqi_engine-revb,max_delays_ns,1.3
 pqi_engine-revb,period_ns,0.833
-pqi_engine-revb,power_mw,155.821
-pqi_engine-revb,setup_slack_ns,0.021068
-pqi_engine-revb,synth_cells,100495
-pqi_engine-revb,timed_endpoints,100034
-pqi_engine-revb,wire_length_um,1.58121e+06
+pqi_engine-revb,power_mw,158.681
+pqi_engine-revb,setup_slack_ns,0.007751
+pqi_engine-revb,synth_cells,103622
+pqi_engine-revb,timed_endpoints,106114
+pqi_engine-revb,wire_length_um,1.64373e+06
