@@ -145,6 +145,13 @@ revb_004           respin        11.7     0         12.0     none            0  
 ``signoff_revb_full003.rst``
     Whole sign-off of revision B on revb_003: SIGNOFF PASS, 29 checks.
 
+``signoff_full014.rst``
+    Whole sign-off of layout_014: SIGNOFF PASS, 28 checks.
+    ``signoff.csv`` holds the recorded figures of full014 and revb_full004.
+
+``signoff_revb_full004.rst``
+    Whole sign-off of revision B on revb_004: SIGNOFF PASS, 29 checks.
+
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
     RTL with the fetch and poster fixes and the layout_004 scripts: 128,228

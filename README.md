@@ -12,15 +12,11 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: revision A: SIGNOFF PASS, run `full014` on layout_014 (commit
-7873e46). Revision B, respun on layout_014 from spare cells (revb_004): its
-GDS differs from revision A's only in metal and via layers, and its whole
-sign-off `revb_full004` (commit fb73b30) had passed every check up to the
-gate-level simulation when this was written, with drc, mutants and the
-constraint checks still running. It is not signed off until that run
-ends SIGNOFF PASS. Its first whole run, from commit acc8881, failed only
-the bench step since fixed in fb73b30.** The open items are
-listed below the table.
+**Status: both revisions pass the sign-off command. Revision A: SIGNOFF
+PASS, run `full014` on layout_014 (commit 7873e46). Revision B, respun on
+layout_014 from spare cells (revb_004): SIGNOFF PASS, run `revb_full004`
+(commit fb73b30), and its GDS differs from revision A's only in metal and
+via layers.** The open items are listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit. These
@@ -41,7 +37,7 @@ The outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052
 
 Each figure names the commit and the run that produced it. `full014` is a
 whole `signoff run` of layout_014 from a clean checkout of commit 7873e46,
-and `revb_full004` one of revision B from commit acc8881
+and `revb_full004` one of revision B from commit fb73b30
 (`runs/signoff_full014.rst`, `runs/signoff_revb_full004.rst`); `layout_014`
 and `revb_004` are the flow's own runs (`runs/layout_014.rst`,
 `runs/revb_004.rst`), whose RTL is that of commit 95ac6f1.
@@ -75,7 +71,7 @@ and `revb_004` are the flow's own runs (`runs/layout_014.rst`,
 | Router violations | 0 | 0 | 95ac6f1, layout_014 |
 | Revision B, at most 30 gates a change | metal only | 2 and 2 gates, 2 spare cells, 0 cells added, moved or resized | acc8881, revb_004 |
 | Revision B's GDS against A's | metal and vias only | 428 shapes removed, 642 added, all metal or via | acc8881, revb_004 |
-| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | **pending**: run in progress; the first run failed oqfull's new step, fixed in fb73b30 | fb73b30, revb_full004 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen included; setup +7.8 ps, hold +11.9 ps (a first run failed oqfull's new step, fixed in fb73b30) | fb73b30, revb_full004 |
 
 ## Open items
 
