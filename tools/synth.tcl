@@ -31,7 +31,13 @@ link_design pqi_engine
 
 read_sdc -read_dir /opt/signoff $constraints
 
+# The per-queue selects of the poster and the fetch cross 50 to 100 um once
+# placed, which the estimate does not foresee: at the full period their sums
+# came out as ripple chains of full adders. An aim of 85% of the period
+# builds them for speed.
+set_layout_estimate -figures {aim 0.85}
 synthesize
+report_estimate
 report_results
 report_cell_usage
 write_netlist $netlist
