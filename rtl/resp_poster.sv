@@ -155,8 +155,12 @@ module resp_poster
     end
   end
 
+  // The pin register loads in every cycle with ready high, valid or not, so
+  // the valid input drives no enable tree. Ready is low in every cycle in
+  // which the register holds a beat that stays, and nothing reads the
+  // register without pin_valid.
   always_ff @(posedge clk) begin
-    if (accept)
+    if (ftl_cpl_ready)
       pin_data <= ftl_cpl_data;
   end
 
@@ -774,16 +778,27 @@ module resp_poster
   logic                 post_enable;
   logic                 post_sense;
 
+  // The registers load in every idle cycle, from a queue select that leaves
+  // out the context access, which never starts a response. A start takes
+  // the same queue as start_queue, and nothing reads the registers before
+  // the engine leaves IDLE, so neither the late start nor the context
+  // request reaches the 64-way selects below.
+  logic [QUEUE_W-1:0] post_source;
+
+  assign post_source = header_write ? body_queue
+                     : (tmf_resp_valid & ~tmf_blocked & ~tmf_busy) ? tmf_resp_queue
+                     : pending_queue;
+
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (engine_idle) begin
       post_tmf      <= tmf_start;
       post_slot     <= start_slot;
-      post_queue    <= start_queue;
-      post_producer <= producer[start_queue];
-      post_consumer <= consumer[start_queue];
-      post_last     <= last_index[start_queue];
-      post_size     <= element_size[start_queue*4 +: 4];
-      post_enable   <= queue_enable[start_queue];
+      post_queue    <= post_source;
+      post_producer <= producer[post_source];
+      post_consumer <= consumer[post_source];
+      post_last     <= last_index[post_source];
+      post_size     <= element_size[post_source*4 +: 4];
+      post_enable   <= queue_enable[post_source];
       post_sense    <= header_write ? task_sense_stage[2] : slot_sense[start_slot];
     end
   end

@@ -121,17 +121,54 @@ module resp_poster_coalesce
   // --------------------------------------------------------------------------
 
   // The deadline of the queue is compared in one cycle and acted on in the
-  // next, unless the queue was armed again in between.
+  // next, unless the queue was armed again in between. The queue's armed bit
+  // and deadline are read a cycle ahead, from the values that its registers
+  // take at that edge, so that the compare needs no select.
   logic [QUEUE_W-1:0] scan_queue;
+  logic [QUEUE_W-1:0] scan_next;
+  logic               scan_armed;
+  logic [LAP_W-1:0]   scan_deadline;
   logic               scan_hit;
   logic [QUEUE_W-1:0] hit_queue;
   logic               hit_valid;
   logic               rearm;
+  logic               deadline_write;
   logic [QUEUES-1:0]  expired;
 
-  assign scan_queue = now[QUEUE_W-1:0];
-  assign scan_hit   = armed[scan_queue] & (deadline[scan_queue] == now[NOW_W-1:QUEUE_W]);
-  assign rearm      = event_valid & (count_base == 8'd0) & (event_queue == scan_queue);
+  assign scan_queue     = now[QUEUE_W-1:0];
+  assign scan_next      = scan_queue + QUEUE_W'(1);
+  assign scan_hit       = scan_armed & (scan_deadline == now[NOW_W-1:QUEUE_W]);
+  assign rearm          = event_valid & (count_base == 8'd0) & (event_queue == scan_queue);
+  assign deadline_write = event_valid & (count_base == 8'd0);
+
+  // The next armed bit of that one queue, by the same rules as its register.
+  // A time-out acts on the queue scanned a cycle before, never on the next
+  // one, so expiry is left out here.
+  logic next_event;
+  logic next_accepted;
+  logic armed_ahead;
+
+  assign next_event    = event_valid & (event_queue == scan_next);
+  assign next_accepted = accepted & (irq_vector == scan_next);
+
+  always_comb begin
+    armed_ahead = armed[scan_next];
+    if (rst | clear_select[scan_next])
+      armed_ahead = 1'b0;
+    else if (next_event) begin
+      if (count_base == 8'd0)
+        armed_ahead = event_timed;
+    end else if (next_accepted)
+      armed_ahead = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    scan_armed <= armed_ahead;
+    if (deadline_write & (event_queue == scan_next))
+      scan_deadline <= event_lap;
+    else
+      scan_deadline <= deadline[scan_next];
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -183,7 +220,7 @@ module resp_poster_coalesce
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      if (event_valid & (event_queue == QUEUE_W'(q)) & (count_base == 8'd0))
+      if (deadline_write & (event_queue == QUEUE_W'(q)))
         deadline[q] <= event_lap;
     end
   end

@@ -1028,7 +1028,7 @@ module resp_poster_ref
   // Interrupt coalescing
   // --------------------------------------------------------------------------
 
-  resp_poster_coalesce u_coalesce (
+  resp_poster_coalesce_ref u_coalesce (
     .clk             (clk),
     .rst             (rst),
     .post_valid      (wb_taken),
