@@ -16,13 +16,6 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 set_max_delay 1666 -ignore_clock_latency -from [get_ports scan_en]
 
-# The chains' inputs and outputs of clk also move only in shift mode (40% of
-# the 10 ns period outside). A chain's first and last flops lie where the
-# location order puts them, up to the die's width from the corner pins, so
-# these paths get the same bound as the enable, on top of the port delays.
-set_max_delay 1666 -from [get_ports {scan_in[*]}]
-set_max_delay 1666 -to [get_ports {scan_out[*]}]
-
 # The library sets no slew limit on ports. Repair gets the cells' 320 ps on
 # the outputs, which otherwise leave long wires to the pins unbuffered.
 set_max_transition 320 [all_outputs]
