@@ -228,8 +228,16 @@ module ctx_bank
   // cycle ahead, each row's column is taken from the value that
   // scan_eligible will hold, and a commit to the following slot in that
   // cycle is kept aside. A scan start always follows with slot 2, so its
-  // columns need no select.
-  assign following_next = scanning ? scan_following + 1'b1 : scan_following;
+  // columns need no select. following_next, the slot after scan_following
+  // while scanning, is registered from the values that both take at the edge.
+  always_ff @(posedge clk) begin
+    if (rst)
+      following_next <= '0;
+    else if (scan_first)
+      following_next <= SLOT_W'(3);
+    else if (scanning)
+      following_next <= (scan_pointer != '1) ? scan_following + SLOT_W'(2) : scan_following + SLOT_W'(1);
+  end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++)
@@ -245,8 +253,23 @@ module ctx_bank
                        ~(lookup_hit & (lookup_slot == scan_following));
   end
 
-  assign head_slot = queue_entry[queue_head][SLOT_W+KEY_W-1:KEY_W];
-  assign head_key  = queue_entry[queue_head][KEY_W-1:0];
+  // The head entry is registered from the entry that the head will point to,
+  // or from the allocation that fills it in the same cycle, to keep the
+  // queue's select off the key port
+  logic [DEPTH_W-1:0]      head_next;
+  logic [SLOT_W+KEY_W-1:0] head_entry;
+
+  assign head_next = queue_head + DEPTH_W'(key_write);
+
+  always_ff @(posedge clk) begin
+    if (alloc_new & (queue_tail == head_next))
+      head_entry <= {alloc_slot, alloc_key};
+    else
+      head_entry <= queue_entry[head_next];
+  end
+
+  assign head_slot = head_entry[SLOT_W+KEY_W-1:KEY_W];
+  assign head_key  = head_entry[KEY_W-1:0];
 
   sram_256x34 u_key (
     .clk   (clk),
