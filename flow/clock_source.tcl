@@ -3,14 +3,12 @@
 # ============================================================================
 
 # Follows a clock net back through buffers, inverters and clock gates to
-# its port. Returns {port gated gate}, gate being the name of the clock gate
-# nearest the net or empty, or {} where no port is found.
+# its port. Returns {port gated}, or {} where no port is found.
 proc clock_source {net} {
   set gated 0
-  set gate ""
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gated $gate] }
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gated] }
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -20,7 +18,6 @@ proc clock_source {net} {
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      if {!$gated} { set gate [$inst getName] }
       set gated 1
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {

@@ -76,9 +76,7 @@ estimate_parasitics -placement
 # Sign-off wants every register on a port path within 30 ps of the mean
 # clock arrival of those registers. The tree builder balances all sinks
 # alike, so a port register that arrives more than 12 ps off the mean moves
-# to the nearest leaf net whose own registers arrive within 6 ps of it. A
-# register behind a clock gate, such as a pass-through stage, only moves to
-# another leaf of the same gate.
+# to the nearest leaf net whose own registers arrive within 6 ps of it.
 set port_band     12.0
 set leaf_band      6.0
 set leaf_radius   25.0
@@ -104,12 +102,12 @@ set port_count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  lassign [clock_source $net] source gated gate
-  if {$source ne "clk"} continue
+  lassign [clock_source $net] source gated
+  if {$source ne "clk" || $gated} continue
   set arrival [clock_arrival $inst]
   if {![string is double -strict $arrival]} continue
   lassign [centre $inst] x y
-  lappend sinks [list $inst $net $x $y $arrival $gate]
+  lappend sinks [list $inst $net $x $y $arrival]
   if {[dict exists $port_insts $inst]} {
     set port_sum [expr {$port_sum + $arrival}]
     incr port_count
@@ -117,13 +115,12 @@ foreach inst [$block getInsts] {
 }
 set port_mean [expr {$port_count ? $port_sum / $port_count : 0.0}]
 
-# Leaf nets whose registers arrive near the mean, binned by clock gate and
-# place
+# Leaf nets whose registers arrive near the mean, binned by place
 array set leaf_bins {}
 foreach sink $sinks {
-  lassign $sink inst net x y arrival gate
+  lassign $sink inst net x y arrival
   if {abs($arrival - $port_mean) > $leaf_band} continue
-  set bin "$gate,[expr {int($x / $dbu / $leaf_bin)}],[expr {int($y / $dbu / $leaf_bin)}]"
+  set bin "[expr {int($x / $dbu / $leaf_bin)}],[expr {int($y / $dbu / $leaf_bin)}]"
   lappend leaf_bins($bin) [list $net $x $y]
 }
 
@@ -131,7 +128,7 @@ set moved 0
 set stranded 0
 set reach [expr {int(ceil($leaf_radius / $leaf_bin))}]
 foreach sink $sinks {
-  lassign $sink inst net x y arrival gate
+  lassign $sink inst net x y arrival
   if {![dict exists $port_insts $inst] || abs($arrival - $port_mean) <= $port_band} continue
   set column [expr {int($x / $dbu / $leaf_bin)}]
   set row    [expr {int($y / $dbu / $leaf_bin)}]
@@ -139,8 +136,8 @@ foreach sink $sinks {
   set best_distance [expr {$leaf_radius * $dbu}]
   for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
     for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
-      if {![info exists leaf_bins($gate,$i,$j)]} continue
-      foreach leaf $leaf_bins($gate,$i,$j) {
+      if {![info exists leaf_bins($i,$j)]} continue
+      foreach leaf $leaf_bins($i,$j) {
         lassign $leaf leaf_net leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$leaf_net ne $net && $distance < $best_distance} {
