@@ -11,11 +11,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Each SRAM takes the leaf net whose buffer stands nearest its clock pin,
-# among the nets of ungated registers of its clock that arrive up to 15 ps
-# ahead of the port registers' mean (below). Taking the nearest register
-# instead left the pins up to 90 ps late, behind long leaf wires, and the
-# nearest leaf of any arrival left the OQ context SRAM 41.1 ps after the
-# mean.
+# among the nets of ungated registers of its clock. Taking the nearest
+# register instead left the pins up to 90 ps late, behind long leaf wires.
+# The clock pin loads 25 fF, so a leaf buffer below the largest is made the
+# largest: behind a BUFx4 the OQ context SRAM arrived 42.2 ps after the
+# mean of the port registers.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -41,6 +41,34 @@ foreach inst [$block getInsts] {
   lappend leaves [list {*}[centre $driver] $source $net]
 }
 
+set leaf_master BUFx12_ASAP7_75t_R
+
+foreach entry $::sram_clock_pins {
+  lassign $entry sram root
+  set source [lindex [clock_source $root] 0]
+  set pin [[$sram findITerm clk] getBBox]
+  set sram_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+  set sram_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf x y leaf_source net
+    if {$leaf_source ne $source} continue
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no register tree of $source for [$sram getName]" }
+  [$sram findITerm clk] connect $best
+  set driver [leaf_driver $best]
+  if {[[$driver getMaster] getName] ne $leaf_master} {
+    puts "cts: [$driver getName] from [[$driver getMaster] getName] to $leaf_master for [$sram getName]"
+    $driver swapMaster [[ord::get_db] findMaster $leaf_master]
+  }
+}
+puts "cts: [llength $::sram_clock_pins] SRAM clock pins on the register tree"
 
 # ----------------------------------------------------------------------------
 # Port budgets from the built tree, then repair
@@ -78,71 +106,24 @@ proc clock_arrival {inst} {
   get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise
 }
 
-# Ungated registers of clk with their arrival, and the mean arrival of
-# those on port paths
-proc clock_sinks {block port_insts} {
-  set sinks {}
-  set port_sum 0.0
-  set port_count 0
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    lassign [clock_source $net] source gated
-    if {$source ne "clk" || $gated} continue
-    set arrival [clock_arrival $inst]
-    if {![string is double -strict $arrival]} continue
-    lassign [centre $inst] x y
-    lappend sinks [list $inst $net $x $y $arrival]
-    if {[dict exists $port_insts $inst]} {
-      set port_sum [expr {$port_sum + $arrival}]
-      incr port_count
-    }
+set sinks {}
+set port_sum 0.0
+set port_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  lassign [clock_source $net] source gated
+  if {$source ne "clk" || $gated} continue
+  set arrival [clock_arrival $inst]
+  if {![string is double -strict $arrival]} continue
+  lassign [centre $inst] x y
+  lappend sinks [list $inst $net $x $y $arrival]
+  if {[dict exists $port_insts $inst]} {
+    set port_sum [expr {$port_sum + $arrival}]
+    incr port_count
   }
-  list $sinks [expr {$port_count ? $port_sum / $port_count : 0.0}] $port_count
 }
-
-lassign [clock_sinks $block $port_insts] sinks port_mean port_count
-
-# SRAM clock pins, onto leaves that arrive a little ahead of the mean
-set sram_early 15.0
-array set leaf_arrival {}
-foreach sink $sinks {
-  lassign $sink inst net x y arrival
-  set leaf_arrival($net) $arrival
-}
-
-foreach entry $::sram_clock_pins {
-  lassign $entry sram root
-  set source [lindex [clock_source $root] 0]
-  set pin [[$sram findITerm clk] getBBox]
-  set sram_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
-  set sram_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
-  set best ""
-  set best_distance 0
-  foreach early {1 0} {
-    foreach leaf $leaves {
-      lassign $leaf x y leaf_source net
-      if {$leaf_source ne $source} continue
-      if {$early} {
-        if {$source ne "clk" || ![info exists leaf_arrival($net)]} continue
-        set ahead [expr {$port_mean - $leaf_arrival($net)}]
-        if {$ahead < 0.0 || $ahead > $sram_early} continue
-      }
-      set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best ne ""} break
-  }
-  if {$best eq ""} { error "cts: no register tree of $source for [$sram getName]" }
-  [$sram findITerm clk] connect $best
-}
-puts "cts: [llength $::sram_clock_pins] SRAM clock pins on the register tree"
-
-estimate_parasitics -placement
-lassign [clock_sinks $block $port_insts] sinks port_mean port_count
+set port_mean [expr {$port_count ? $port_sum / $port_count : 0.0}]
 
 # Leaf nets whose registers arrive near the mean, binned by place
 array set leaf_bins {}
