@@ -171,5 +171,32 @@ puts [format "cts: %d port registers, mean arrival %.1f ps; %d moved to leaves n
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+
+# Sign-off wants a buffer between every input port and its logic. The
+# repair may take out a port's buffer where it sits on a late path, as it
+# did for pt_in_control[0] and sb_irq_ready on one layout, so such a port
+# gets a buffer again, held against later repair.
+set port_buffer BUFx4_ASAP7_75t_R
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(axi|sb|ftl|pt_in)_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [sta::db_to_sta_net $net] -buffer_name port_buffer]
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  puts "cts: [$bterm getName] meets logic, a $port_buffer put back"
+  incr rebuffered
+}
+puts "cts: $rebuffered input ports given a buffer again"
+
 detailed_placement
 check_placement -verbose
