@@ -86,10 +86,11 @@ estimate_parasitics -placement
 # Sign-off wants every register on a port path within 30 ps of the mean
 # clock arrival of those registers. The tree builder balances all sinks
 # alike, so a port register that arrives more than 12 ps off the mean moves
-# to the nearest leaf net whose own registers arrive within 6 ps of it.
+# to the nearest leaf net whose own registers arrive within 6 ps of it,
+# within 15 um of the register.
 set port_band     12.0
 set leaf_band      6.0
-set leaf_radius   25.0
+set leaf_radius   15.0
 set leaf_bin      10.0
 set dbu [$block getDbUnitsPerMicron]
 
@@ -168,6 +169,44 @@ foreach sink $sinks {
 }
 puts [format "cts: %d port registers, mean arrival %.1f ps; %d moved to leaves near the mean, %d without one" \
   $port_count $port_mean $moved $stranded]
+
+# ----------------------------------------------------------------------------
+# Registers far from their leaf buffer
+# ----------------------------------------------------------------------------
+
+# The tree builder may leave a register more than 15 um from its leaf
+# buffer, on a branch of its own: two completion pin registers 22 um away
+# had a clock slew of 68.2 ps at TT, over the limit of 60. Such a register
+# moves to the nearest leaf of its clock within 15 um.
+set far 0
+set rehung 0
+foreach sink $sinks {
+  lassign $sink inst
+  set net [[$inst findITerm CLK] getNet]
+  set driver [leaf_driver $net]
+  if {$driver eq ""} continue
+  lassign [centre $inst] x y
+  lassign [centre $driver] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) <= $leaf_radius * $dbu} continue
+  incr far
+  set best ""
+  set best_distance [expr {$leaf_radius * $dbu}]
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y leaf_source leaf_net
+    if {$leaf_source ne "clk" || $leaf_net eq $net} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr rehung
+}
+puts "cts: $far registers more than $leaf_radius um from their leaf buffer, $rehung moved to a nearer leaf"
 
 estimate_parasitics -placement
 repair_timing_helper
