@@ -218,7 +218,9 @@ repair_timing_helper
 # Sign-off wants a buffer between every input port and its logic. The
 # repair may take out a port's buffer where it sits on a late path, as it
 # did for pt_in_control[0] and sb_irq_ready on one layout, so such a port
-# gets a buffer again, held against later repair.
+# gets a buffer again. Every input port's buffer is then held against the
+# repairs of the later stages, which took pt_in_control[0]'s out again at
+# global routing.
 set port_buffer BUFx4_ASAP7_75t_R
 set rebuffered 0
 foreach bterm [$block getBTerms] {
@@ -229,7 +231,10 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
   }
-  if {!$logic} continue
+  if {!$logic} {
+    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+    continue
+  }
   set buffer [insert_buffer -buffer_cell $port_buffer -net [sta::db_to_sta_net $net] -buffer_name port_buffer]
   [sta::sta_to_db_inst $buffer] setDoNotTouch 1
   puts "cts: [$bterm getName] meets logic, a $port_buffer put back"
