@@ -62,6 +62,10 @@ layout_014 place   placement     -123.4   -6349     -5.4     n/a             n/a
 layout_014 cts     clock tree    -1.5     -2.4      13.9     n/a             n/a    18902
 layout_014 final   final         11.7     0         12.0     none            0      19095
 revb_004           respin        11.7     0         12.0     none            0      19095
+layout_015 place   placement     -49.4    -465      -5.5     n/a             n/a    18632
+layout_015 cts     clock tree    4.2      0         13.7     n/a             n/a    19242
+layout_015 final   final         11.9     0         13.0     none            0      19409
+revb_005           respin        11.9     0         13.0     none            0      19409
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -126,6 +130,20 @@ revb_004           respin        11.7     0         12.0     none            0  
     Revision B respun on layout_014. The script now also moves the loads of
     an inverter that the space check shares with the hold loop.
 
+``placed_draws.rst``
+    Placed setup of the release, the synthesis aim and the kept RTL, each
+    placed at seven densities, with the changes tried and not kept.
+
+``layout_015.rst``
+    Synthesis aimed at 85% of the period, the poster's and banks' late
+    selects taken off their registers, an SRAM's clock leaf buffer at full
+    size, input port buffers held after the tree's repair, and registers
+    moved to a leaf within 15 um. Placed at -49.4 ps. The final layout of
+    revision A.
+
+``revb_005.rst``
+    Revision B respun on layout_015 by the script of revb_004.
+
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.
 
@@ -147,10 +165,21 @@ revb_004           respin        11.7     0         12.0     none            0  
 
 ``signoff_full014.rst``
     Whole sign-off of layout_014: SIGNOFF PASS, 28 checks.
-    ``signoff.csv`` holds the recorded figures of full014 and revb_full004.
 
 ``signoff_revb_full004.rst``
     Whole sign-off of revision B on revb_004: SIGNOFF PASS, 29 checks.
+
+``signoff_full017.rst``
+    Whole sign-off of 3f86b30's layout: one electrical item failed, two
+    input ports without a buffer. Not kept.
+
+``signoff_full018.rst``
+    Whole sign-off of 4b96b6a's layout: the clock slew at TT failed on two
+    registers far from their leaf buffer. Not kept.
+
+``signoff_full019.rst``
+    Whole sign-off of layout_015: SIGNOFF PASS, 28 checks.
+    ``signoff.csv`` holds its recorded figures.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the

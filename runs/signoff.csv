@@ -4,19 +4,19 @@ pqi_engine,bench_cycles,17326
 pqi_engine,bench_response_interval_cycles,7.74
 pqi_engine,bench_response_latency_cycles,6
 pqi_engine,bench_scan_latency_cycles,262
-pqi_engine,cell_area_um2,19094.7
+pqi_engine,cell_area_um2,19409.2
 pqi_engine,core_area_um2,56689.1
 pqi_engine,die_area_um2,58854.1
 pqi_engine,excepted_endpoints,184
 pqi_engine,exceptions,14
-pqi_engine,hold_slack_ns,0.011852
+pqi_engine,hold_slack_ns,0.012334
 pqi_engine,max_delays_ns,1.3
 pqi_engine,period_ns,0.833
-pqi_engine,power_mw,158.68
-pqi_engine,setup_slack_ns,0.007749
-pqi_engine,synth_cells,103124
-pqi_engine,timed_endpoints,106114
-pqi_engine,wire_length_um,1.64366e+06
+pqi_engine,power_mw,157.83
+pqi_engine,setup_slack_ns,0.002334
+pqi_engine,synth_cells,106015
+pqi_engine,timed_endpoints,107362
+pqi_engine,wire_length_um,1.54404e+06
 pqi_engine-revb,bench_command_interval_cycles,7.95
 pqi_engine-revb,bench_cycles,17326
 pqi_engine-revb,bench_response_interval_cycles,7.74
