@@ -35,10 +35,10 @@ EQUIV_SOURCES    = $(filter-out rtl/models/%,$(shell grep -v -e '^ *\#' -e '^ */
 # folder. The scan outputs are taken off both sides: only the netlist
 # drives them, and scan_en is held low.
 #
-# The hints are the inner stages of a second run of the flow's synthesis
-# script on the same inputs, which gives the flow's netlist byte for byte.
-# Without them the search finds no relation between the registers within
-# the budget. The checker believes nothing in them.
+# The hints are the inner stages and the clock gates of a second run of the
+# flow's synthesis script on the same inputs, which gives the flow's netlist
+# byte for byte. Without them the search finds no relation between the
+# registers within the budget. The checker believes nothing in them.
 #
 # The reference holds x only in the default arm of if-else chains that an
 # outer hold multiplexer never selects, and in reads of the five-entry burst
@@ -58,11 +58,11 @@ define equiv_prepare
 	  { echo "equiv: new kind of x in the reference, see $(2)/in/findings.txt"; exit 1; }
 	python3 scripts/netlist_strip_port.py $(1) $(2)/in/net.v scan_out
 	sed -e 's/^set_thread_count .*/set_thread_count $(EQUIV_THREADS)/' \
-	  -e 's|^synthesize\b.*|& -stages $(2)/in/stages|' tools/synth.tcl > $(2)/synth.tcl
+	  -e 's|^synthesize\b.*|& -stages $(2)/in/stages\nwrite_hints $(2)/in/hints|' tools/synth.tcl > $(2)/synth.tcl
 	@grep -q -e '-stages' $(2)/synth.tcl || { echo "equiv: no synthesize line in tools/synth.tcl"; exit 1; }
 	gatesyn $(2)/synth.tcl $(2)/synth.v $(RTL_FILE_LIST) $(SYNTH_CONSTRAINTS) "$(FLOW_DONT_USE)" \
 	  $(SYNTH_LIBRARIES) > $(2)/synth.log 2>&1
-	@test -f $(2)/in/stages/hints.lec || { echo "equiv: synthesis wrote no stages"; exit 1; }
+	@test -f $(2)/in/hints/hints.lec || { echo "equiv: synthesis wrote no hints"; exit 1; }
 	@cmp -s $(2)/synth.v $(SYNTH_NETLIST) || \
 	  echo "equiv: the hints come from a synthesis that differs from $(SYNTH_NETLIST)"
 	@( echo "input_paths:"; \
@@ -78,7 +78,7 @@ define equiv_prepare
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  $(if $(EQUIV_RESET),echo "reset: $(EQUIV_RESET)"; echo "reset_cycles: $(EQUIV_RESET_CYCLES)";) \
-	  echo "hints: [in/stages]"; \
+	  echo "hints: [in/hints]"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "report_json: report.json"; \

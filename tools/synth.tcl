@@ -12,7 +12,12 @@ set_thread_count 8
 foreach library $libraries {
   read_liberty $library
 }
-set_dont_use $dont_use
+set_dont_use [lsearch -all -inline -not $dont_use ICG*]
+
+# Enables of twelve register bits or more become clock gates in place of
+# hold multiplexers. The gates' test enables are tied here and joined to
+# scan_en with the scan flops in the layout flow.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 12
 
 # Registers stay one for one with the RTL until it is frozen, so that the
 # sign-off check against the RTL can pair them by name.
