@@ -15,8 +15,9 @@ SYNTH_LOG       = $(FLOW_BUILD)/synth/synth.log
 SRAM_MACROS     = fakeram7_256x34 fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram_32x46
 
 # Cells that neither synthesis nor layout may use: the platform's weak and
-# fixed-size cells, scan flops and clock gates (both only by hand), and
-# DFFHQx4, which has no scan twin.
+# fixed-size cells, scan flops (swapped in by the layout flow), clock gates
+# (by hand, and synthesis's own gating takes one kind), and DFFHQx4, which
+# has no scan twin.
 FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: synth floorplan place cts route final ir-drop early picture check-floorplan check-floorplan-negative

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_swap.tcl : plain flops to mux-D scan flops
+# scan_swap.tcl : scan flops and clock gate test enables
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -42,6 +42,39 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan: $swapped flops swapped to scan flops"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers. In shift
+# every gate must pass the clock, so each test enable joins scan_en, and a
+# tie cell left without loads is removed.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} continue
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { dict set ties [$iterm getInst] $net }
+    }
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr joined
+}
+set removed 0
+dict for {tie net} $ties {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan: $joined clock gate test enables joined to scan_en, $removed tie cells removed"
 
 # ----------------------------------------------------------------------------
 # Respin point
