@@ -103,26 +103,33 @@ while {[llength $far]} {
   set far [far_flops $flops $places $reach]
 }
 
-# Extra clusters beside the poster's space check and status logic, where
-# the changes of a later revision are most likely.
-set poster_x 0
-set poster_y 0
-set poster_count 0
-foreach inst [$block getInsts] {
-  if {![regexp {u_resp_poster.*(space|free|room|status|reserve)} [$inst getName]]} continue
-  set box [$inst getBBox]
-  incr poster_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  incr poster_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  incr poster_count
+# Extra clusters beside the registers at the two points that a later
+# revision changes: the poster's space check, read from seg_enable, and the
+# completion's abort flag in the crossbar. reserve_room is read only by the
+# space check of that revision, so nothing holds it near that logic in this
+# one: it moves beside seg_enable, to keep the respin's wire from it short.
+proc register_inst {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "$name\$*" [string map {\\ ""} [$inst getName]]]} { return $inst }
+  }
+  error "spares: no register $name"
 }
-if {$poster_count} {
-  set x [expr {$poster_x / $poster_count}]
-  set y [expr {$poster_y / $poster_count}]
-  lappend places [list [expr {$x - 3 * $dbu}] $y] [list [expr {$x + 3 * $dbu}] $y]
-  puts "spares: two clusters beside $poster_count cells of the poster's space check"
-} else {
-  puts "spares: no space check cells of the poster found"
+
+set change_points {}
+foreach name {u_resp_poster.seg_enable u_bank_xbar.cpl_body_abort} {
+  set box [[register_inst $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend places [list [expr {$x + 3 * $dbu}] $y]
+  dict set change_points $name [list $x $y]
+  puts [format "spares: a cluster beside %s at (%.1f, %.1f) um" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+set room [register_inst u_resp_poster.reserve_room]
+lassign [dict get $change_points u_resp_poster.seg_enable] x y
+$room setLocation [expr {round($x - 2 * $dbu)}] $y
+$room setPlacementStatus PLACED
+puts "spares: u_resp_poster.reserve_room moved beside u_resp_poster.seg_enable"
 
 # ----------------------------------------------------------------------------
 # Cells
