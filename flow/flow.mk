@@ -28,7 +28,8 @@ FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILE_LIST) $(shell cat $(RTL_FILE_LIST) 2>/dev/null) constraints/flow.sdc constraints/func.sdc
+$(SYNTH_NETLIST): $(RTL_FILE_LIST) $(shell cat $(RTL_FILE_LIST) 2>/dev/null) constraints/flow.sdc constraints/func.sdc \
+                  tools/synth.tcl
 	mkdir -p $(dir $@)
 	$(call synthesize,$@,$(RTL_FILE_LIST),constraints/flow.sdc,$(SYNTH_LOG))
 	grep -E 'FLOW-040|cells' $(SYNTH_LOG) | head -3
