@@ -11,12 +11,13 @@ import sys
 # ----------------------------------------------------------------------------
 
 usage = """usage: netlist_fault.py scan-tie NETLIST OUTPUT
+       netlist_fault.py gate-tie NETLIST OUTPUT
        netlist_fault.py unreset PORT NETLIST OUTPUT"""
 
 if len(sys.argv) < 4:
     sys.exit(usage)
 kind = sys.argv[1]
-if kind == "scan-tie" and len(sys.argv) == 4:
+if kind in ("scan-tie", "gate-tie") and len(sys.argv) == 4:
     source, output = sys.argv[2:4]
 elif kind == "unreset" and len(sys.argv) == 5:
     port, source, output = sys.argv[2:5]
@@ -56,6 +57,25 @@ if kind == "scan-tie":
         sys.exit(f"netlist_fault: {flop.group(2)} has no scan input")
     text = text[:flop.start(3)] + changed + text[flop.end(3):]
     print(f"netlist_fault: scan input of {flop.group(2).strip()} tied low")
+
+# ----------------------------------------------------------------------------
+# Test enable of one clock gate tied low
+# ----------------------------------------------------------------------------
+
+# A gate from synthesis, not one of the wrapper's, so that the copy fails
+# only if the layout joined the gates' test enables to scan_en
+if kind == "gate-tie":
+    gates = [m for m in instance.finditer(text)
+             if m.group(1).startswith("ICG") and "clockgate" in m.group(2)]
+    if not gates:
+        sys.exit("netlist_fault: no clock gate from synthesis found")
+    gate = gates[len(gates) // 2]
+    body = gate.group(3)
+    changed, count = re.subn(r"\.SE\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", ".SE(1'b0)", body, count=1)
+    if count != 1:
+        sys.exit(f"netlist_fault: {gate.group(2)} has no test enable")
+    text = text[:gate.start(3)] + changed + text[gate.end(3):]
+    print(f"netlist_fault: test enable of {gate.group(2).strip()} tied low")
 
 # ----------------------------------------------------------------------------
 # Register behind an output loses its reset
