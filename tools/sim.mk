@@ -53,7 +53,8 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODELS) tests/scan/scan_shift_tb.sv
 	echo "scan-shift: $(SCAN_NETLIST), $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && grep -q 'SCAN SHIFT PASS' $(SCAN_BUILD)/scan_shift.log
 
-# The shift must fail on a copy with one scan input tied low
+# The shift must fail on a copy with one scan input tied low, and on one
+# with the test enable of one clock gate tied low
 scan-shift-negative: $(SCAN_NETLIST) $(CELL_MODELS) tests/scan/scan_shift_tb.sv
 	mkdir -p $(SCAN_BUILD)
 	python3 scripts/netlist_fault.py scan-tie $(SCAN_NETLIST) $(SCAN_BUILD)/scan_tied.v
@@ -62,6 +63,11 @@ scan-shift-negative: $(SCAN_NETLIST) $(CELL_MODELS) tests/scan/scan_shift_tb.sv
 	fi
 	grep -m 3 FAIL $(SCAN_BUILD)/scan_tied.log
 	grep -q 'never reached' $(SCAN_BUILD)/scan_tied.log
+	python3 scripts/netlist_fault.py gate-tie $(SCAN_NETLIST) $(SCAN_BUILD)/gate_tied.v
+	if $(call simulate,$(SCAN_BUILD)/gate_tied.v,tests/scan/scan_shift_tb.sv,scan_shift_tb,$(SCAN_BUILD)/gate_tied.log,+max_length=$(SCAN_MAX_LENGTH) +flops=$(call scan_flops,$(SCAN_NETLIST))); then \
+	  echo "scan-shift-negative: a chain behind a closed clock gate passed"; exit 1; \
+	fi
+	grep -m 3 FAIL $(SCAN_BUILD)/gate_tied.log
 	@echo "scan-shift-negative: failed as it must"
 
 # ----------------------------------------------------------------------------
