@@ -98,7 +98,7 @@ routes the touched nets again. The cells of each change are given below.
 Change    Cells                                                Gates
 ========  ===================================================  ===========
 Status    Spare OA21 before the completion's abort register    2
-Reserve   Spare NOR2 and inverter before the space check       3
+Reserve   Spare NOR2 and inverter before the space check       4
 ========  ===================================================  ===========
 
 The make targets of revision B are given below. Each starts from the
@@ -177,7 +177,8 @@ times shift paths through the block from the netlist and SPEF.
 
 Without the driving cell, the session that writes the slow view reads hold
 slacks that depend on the layout, since an ideal input edge comes sooner than
-the driving cell's. The worst is +6.8 ps on layout_015, and was +2.0 ps on
+the driving cell's. The worst is -7.6 ps on layout_016 (at the pass-through
+input ``pt_in_data[47]``), and was +6.8 ps on layout_015, +2.0 ps on
 layout_014, -7.1 ps on layout_012 and -10.3 ps on layout_011 (at the
 pass-through input ``pt_in_enable[28]``). Sign-off passes them with its driving cell. The chip
 must give the block's inputs the driver and wire delay that the hold checks

@@ -120,3 +120,7 @@ gives -49.4 ps, within about 6% of the period, and one other draw of seven
 comes within 10% (-64.1 ps). The groups that remain cross the die or fan
 out to a per-queue array, and which of them is worst changes with each
 draw.
+
+Layout_016 keeps this RTL and adds clock gates from synthesis and a placed
+``reserve_room``. Its seven draws, with and without that register's path,
+are in ``layout_016.rst``: a mean of -126.9 ps, and -97.3 ps without it.
