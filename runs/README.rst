@@ -66,6 +66,10 @@ layout_015 place   placement     -49.4    -465      -5.5     n/a             n/a
 layout_015 cts     clock tree    4.2      0         13.7     n/a             n/a    19242
 layout_015 final   final         11.9     0         13.0     none            0      19409
 revb_005           respin        11.9     0         13.0     none            0      19409
+layout_016 place   placement     -139.0   -2059     -6.0     n/a             n/a    17017
+layout_016 cts     clock tree    -1.3     -2.8      13.9     n/a             n/a    18278
+layout_016 final   final         15.4     0         13.9     none            0      18587
+revb_006           respin        15.4     0         13.9     none            0      18587
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -124,7 +128,7 @@ revb_005           respin        11.9     0         13.0     none            0  
 
 ``layout_014.rst``
     The split registers with the fetch's doorbell queue registered one-hot,
-    and key write queues of 8 entries. The final layout of revision A.
+    and key write queues of 8 entries. Superseded by layout_015.
 
 ``revb_004.rst``
     Revision B respun on layout_014. The script now also moves the loads of
@@ -138,11 +142,23 @@ revb_005           respin        11.9     0         13.0     none            0  
     Synthesis aimed at 85% of the period, the poster's and banks' late
     selects taken off their registers, an SRAM's clock leaf buffer at full
     size, input port buffers held after the tree's repair, and registers
-    moved to a leaf within 15 um. Placed at -49.4 ps. The final layout of
-    revision A.
+    moved to a leaf within 15 um. Placed at -49.4 ps. Superseded by
+    layout_016.
 
 ``revb_005.rst``
     Revision B respun on layout_015 by the script of revb_004.
+
+``layout_016.rst``
+    Clock gates from synthesis on every enable of 12 register bits or
+    more, their test enables joined to scan_en, and the spare clusters of
+    the respin points at the registers that revision B joins: 121,718
+    placed instances, 10,339 fewer than layout_015. The HB delay cells
+    for hold repair were tried and not kept. The final layout of revision
+    A.
+
+``revb_006.rst``
+    Revision B respun on layout_016. The reserve change takes a NOR2 and
+    an inverter from the cluster beside ``seg_enable``.
 
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.
@@ -179,7 +195,19 @@ revb_005           respin        11.9     0         13.0     none            0  
 
 ``signoff_full019.rst``
     Whole sign-off of layout_015: SIGNOFF PASS, 28 checks.
-    ``signoff.csv`` holds its recorded figures.
+
+``signoff_revb_full005.rst``
+    Whole sign-off of revision B on revb_005 (layout_015): SIGNOFF PASS,
+    29 checks.
+
+``signoff_full020.rst``
+    Whole sign-off of layout_016: SIGNOFF PASS, 28 checks, setup +22.0 ps,
+    power 141.3 mW.
+
+``signoff_revb_full006.rst``
+    Whole sign-off of revision B on revb_006 (layout_016): SIGNOFF PASS,
+    29 checks.
+    ``signoff.csv`` holds the recorded figures of full020 and revb_full006.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the

@@ -12,14 +12,10 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: revision A, layout_015 (commit 710d0c6): SIGNOFF PASS, 28 checks, run `full019`.
-Revision B was respun on layout_015 from spare cells (revb_005): its GDS
-differs from revision A's only in metal and via layers, it is proved equal
-to its patched RTL and passes the sign-off command's frozen check, but its
-whole sign-off on layout_015 was not run in this session, so revision B is
-not signed off on layout_015. Its last whole sign-off, `revb_full004`, was
-SIGNOFF PASS on layout_014 (commit fb73b30).** The open items are listed
-below the table.
+**Status: revision A, layout_016 (commit 8aff8f5): SIGNOFF PASS, 28 checks, run `full020`.
+Revision B, respun on layout_016 from spare cells (revb_006): SIGNOFF PASS,
+29 checks, run `revb_full006`; its GDS differs from revision A's only in
+metal and via layers.** The open items are listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit. These
@@ -38,69 +34,89 @@ changes followed:
   timing reports (commits 84ca612 and 2e99f1e, checked by `make
   retime-check`).
 
+Layout_016 changes no RTL. Synthesis gates the clock of every enable shared
+by 12 register bits or more (1,207 gates over 12,998 bits) in place of a
+hold multiplexer at each bit, which cut the placed instances from 132,057 to
+121,718 (`runs/layout_016.rst`).
+
 The outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052
 2.160 to 339.066 170.370 um (623 rows of 6,241 sites).
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. `full019` is a
-whole `signoff run` of layout_015 from a clean checkout of commit 710d0c6
-(`runs/signoff_full019.rst`); `layout_015` and `revb_005` are the flow's own
-runs (`runs/layout_015.rst`, `runs/revb_005.rst`) from the same commit, and
-`placed_draws` the placed draws at seven densities (`runs/placed_draws.rst`).
-`revb_full004` is revision B's last whole sign-off, on layout_014.
+Each figure names the commit and the run that produced it. `full020` is a
+whole `signoff run` of layout_016 from a clean checkout of commit 8aff8f5
+(`runs/signoff_full020.rst`), and `revb_full006` the whole sign-off of
+revision B's respin of it (`runs/signoff_revb_full006.rst`); `layout_016`
+and `revb_006` are the flow's own runs (`runs/layout_016.rst`,
+`runs/revb_006.rst`) from the same commit. The commits after 8aff8f5
+change no layout: a synthesis make rule (2175c6d), a negative case of the
+scan shift check (2d44143, e169229) and records. `placed_draws` holds
+the placed draws of layout_015's netlist at seven densities
+(`runs/placed_draws.rst`); layout_016's are in its own record.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 710d0c6, full019 |
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +2.3 ps func, +239.6 ps shift | 710d0c6, full019 |
-| Hold at SS, TT and FF | WNS >= 0 | +12.3 ps (FF), +35.4 ps at SS | 710d0c6, full019 |
-| Clock slew at TT | 60 ps | 50.0 ps | 710d0c6, full019 |
-| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 17.1 ps | 710d0c6, full019 |
-| Port spread on the routed layout, own check | 30 ps | 14.8 ps slow, 12.6 ps fast | 710d0c6, layout_015 |
-| Static IR drop per rail | at most 3% | 2.35% at the bump points | 710d0c6, full019 |
-| Power, workload at TT | (figure) | 157.8 mW | 710d0c6, full019 |
-| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 710d0c6, full019 |
+| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 8aff8f5, full020 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +22.0 ps func, +384.1 ps shift | 8aff8f5, full020 |
+| Hold at SS, TT and FF | WNS >= 0 | +13.1 ps (FF), +26.9 ps at SS | 8aff8f5, full020 |
+| Clock slew at TT | 60 ps | 50.6 ps | 8aff8f5, full020 |
+| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 19.5 ps | 8aff8f5, full020 |
+| Port spread on the routed layout, own check | 30 ps | 26.0 ps slow, 14.9 ps fast | 8aff8f5, layout_016 |
+| Static IR drop per rail | at most 3% | 2.28% at the bump points | 8aff8f5, full020 |
+| Power, workload at TT | (figure) | 141.3 mW (layout_015: 157.8 mW) | 8aff8f5, full020 |
+| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 8aff8f5, full020 |
 | Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.73 cycles (9.04 with 4-entry key write queues) | 2e99f1e, `make keyqueue`; 8827e5a for 9.04 |
-| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 710d0c6, full019 |
-| Completion to response write | at most 7 cycles | 6 cycles | 710d0c6, full019 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | 710d0c6, full019 |
-| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 710d0c6, full019 |
-| Mutants caught | at least 85% | 96.7%, control 100%; the survivor is the one that the room reset proof covers | 710d0c6, full019; `make prove-room` |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.6% | 710d0c6, full019 |
-| Placed instances with spares | about 85,000 | 132,057 at BANKS = 6, **over** | 710d0c6, full019 |
-| Placed setup at SS before the tree | about -42 ps | -49.4 ps on layout_015 (density 0.62); mean -104.3 ps over seven densities, against -132.0 for layout_014's RTL; **over in the mean** | 2e99f1e, layout_015; placed_draws |
-| Synthesized cells | at most 1.5 x 170,000 | 106,015 (sign-off's count) | 710d0c6, full019 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | 710d0c6, layout_015 |
-| SLVT share of cells | at most 32% | 4.5% | 710d0c6, layout_015 |
-| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 65.2% after placement | 710d0c6, layout_015 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.32% final, 20.3 um, 80 clusters | 710d0c6, layout_015 |
-| Router and DRC violations | 0 | 0 and 0 | 710d0c6, full019 |
-| Revision B, at most 30 gates a change | metal only | 2 and 2 gates, 2 spare cells, 0 cells added, moved or resized | 710d0c6, revb_005 |
-| Revision B's GDS against A's | metal and vias only | 310 shapes removed, 421 added, all metal or via | 710d0c6, revb_005 |
-| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | 710d0c6, revb_005 |
-| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | **not run on layout_015**; SIGNOFF PASS on layout_014 | fb73b30, revb_full004 |
+| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 8aff8f5, full020 |
+| Completion to response write | at most 7 cycles | 6 cycles | 8aff8f5, full020 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | 8aff8f5, full020 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 8aff8f5, full020 |
+| Mutants caught | at least 85% | 96.7%, control 100%; the survivor is the one that the room reset proof covers | 8aff8f5, full020; `make prove-room` |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.6% | 8aff8f5, full020 |
+| Placed instances with spares | about 85,000 | 121,718 at BANKS = 6 (132,057 before clock gating), **over** | 8aff8f5, layout_016 |
+| Placed setup at SS before the tree | about -42 ps | -139.0 ps on layout_016 (density 0.62), -112.1 ps without the moved `reserve_room`; mean -126.9 ps over seven densities (-97.3 ps without it), against -104.3 ps for layout_015; **over** | 8aff8f5, layout_016 |
+| Synthesized cells | at most 1.5 x 170,000 | 88,073 (sign-off's count) | 8aff8f5, full020 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | 8aff8f5, layout_016 |
+| SLVT share of cells | at most 32% | 7.5% | 8aff8f5, layout_016 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 62.3% at the first placement | 8aff8f5, layout_016 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.05% final, 21.4 um, 84 clusters | 8aff8f5, layout_016 |
+| Router and DRC violations | 0 | 0 and 0 | 8aff8f5, full020 |
+| Revision B, at most 30 gates a change | metal only | 2 and 4 gates, 3 spare cells, 0 cells added, moved or resized | 8aff8f5, revb_006 |
+| Revision B's GDS against A's | metal and vias only | 229 shapes removed, 263 added, all metal or via | 8aff8f5, revb_006 |
+| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | 8aff8f5, revb_006 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +21.9 ps func at SS, hold +13.1 ps | 8aff8f5, revb_full006 |
 
 ## Open items
 
-- Revision B's whole sign-off on layout_015 has not been run: revision A's
-  took the last hour of the session. The respin's own checks pass
-  (revb_005). Until that run, revision B is signed off only on layout_014.
-- Size: 132,057 placed instances against about 85,000, at the
-  smallest number of banks the plan allows (6). The per-queue state of the
-  poster and the fetch and the banks' slot flops set the count, with the
-  repair buffers. Storing the per-queue indices in SRAM would be the next
-  step, and needs a new RTL release. This session's synthesis aim and RTL
-  changes added about 2,300 placed cells to layout_014's 129,710.
-- Placed setup before the tree: -49.4 ps at SS on layout_015 at the flow's
-  density, about 6% of the period against the aim of about 5% (-42 ps).
-  Over seven densities the mean is -104.3 ps and the best -49.4 ps; the
-  release of layout_014 gave a mean of -132.0 ps (`runs/placed_draws.rst`).
-  The groups that remain cross the die or fan out to a per-queue array
-  (the completion lookup into the banks, the doorbell index selects, the
-  fetch's burst queue, the poster's start and space check), and which of
+- Size: 121,718 placed instances against about 85,000, at the smallest
+  number of banks the plan allows (6). Clock gates from synthesis took
+  10,339 instances off layout_015's 132,057, although hold repair then
+  needed 11,900 buffers in place of 5,707. The rest is per-queue state:
+  the poster's and the fetch's per-queue arrays hold 5,888 of the 25,150
+  register bits, and every register bit costs a flop and an inverter,
+  because the kit's scan flops have only an inverted output. Moving those
+  arrays into SRAM would be the next step. It changes the plan's memories,
+  so it needs a new RTL release and the same design review as the plan.
+  A layout that also let hold repair use the HB delay cells reached
+  114,790 instances, but its tree spread the port registers by 32.2 ps at
+  the slow corner, over the plan's 30 ps, and it was not taken to sign-off
+  (`runs/layout_016.rst`, section 4).
+- Placed setup before the tree: -139.0 ps at SS on layout_016 at the
+  flow's density, against the aim of about -42 ps. The worst path there
+  ends at `reserve_room`, which the flow now places beside `seg_enable`
+  for revision B's respin, and which the repair of the clock tree stage
+  mends; the worst path without it is -112.1 ps. Over seven densities the
+  mean is -126.9 ps, or -97.3 ps without that register, against -104.3 ps
+  for layout_015 (`runs/layout_016.rst`, `runs/placed_draws.rst`). The
+  groups that remain cross the die or fan out to a per-queue array (the
+  fetch's index difference, the poster's room and space check, the
+  completion lookup into the banks, a bank's key compare), and which of
   them is worst changes with each draw. Timing closes after the clock tree
   and at sign-off.
+- The session that writes the hand-off's slow timing view, whose inputs
+  have no driving cell, reads a hold miss of 7.56 ps at the pass-through
+  input `pt_in_data[47]` on layout_016 (integration notes, section 7.2).
+  Sign-off times the same ports with their driving cell.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
   are not read, as the interface specification states. They are listed
@@ -126,9 +142,10 @@ runs (`runs/layout_015.rst`, `runs/revb_005.rst`) from the same commit, and
   proof, and reaches the poster's space arithmetic rarely, which its own
   SAT proof covers. The poster's configuration and lookup outputs are
   compared only while their valid is high.
-- The flow's own drop analysis, with its default activity, reads 3.38% VDD
-  and 3.22% VSS on layout_015. Sign-off's drop check, with the workload's
-  activity, judges the drop and passes.
+- The flow's own drop analysis, with its default activity, reads 2.91% VDD
+  and 2.10% VSS on layout_016 (3.38% and 3.22% on layout_015, before the
+  clock gates). Sign-off's drop check, with the workload's activity,
+  judges the drop.
 - The layout flow puts input port buffers back after the clock tree stage's
   repair and holds them dont_touch, and moves registers far from their
   leaf buffer, because the whole sign-offs full017 and full018 failed on
