@@ -115,7 +115,8 @@ the placed draws of layout_015's netlist at seven densities
   and at sign-off.
 - The session that writes the hand-off's slow timing view, whose inputs
   have no driving cell, reads a hold miss of 7.56 ps at the pass-through
-  input `pt_in_data[47]` on layout_016 (integration notes, section 7.2).
+  input `pt_in_data[47]` on layout_016 (PQI Engine Integration Notes,
+  section 7.2).
   Sign-off times the same ports with their driving cell.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
