@@ -68,11 +68,11 @@ flow, but it is the worst path of the placed layout at the flow's density
 (-139.0 ps, section 3).
 
 Without the hold multiplexers, the gated registers' inputs lost their
-shortest delay, and hold repair took more cells: 13,739 endpoints with hold
+shortest delay, and hold repair took more cells: 12,181 endpoints with hold
 misses after the tree against 5,786 on layout_015, and 11,900 hold buffers
-in the final netlist against 5,707. The tree adds a BUFx12 behind most
-gates (2,683 clock buffers against 1,041). Net of these, the final layout
-has 10,339 fewer instances.
+in the final netlist against 5,707. The tree puts a clock buffer behind
+every gate (2,683 clock buffers against 1,041). Net of these, the final
+layout has 10,339 fewer instances.
 
 3 Figures
 ---------
