@@ -16,8 +16,16 @@ set_dont_use [lsearch -all -inline -not $dont_use ICG*]
 
 # Enables of twelve register bits or more become clock gates in place of
 # hold multiplexers. The gates' test enables are tied here and joined to
-# scan_en with the scan flops in the layout flow.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 12
+# scan_en with the scan flops in the layout flow. Registers on port paths
+# keep their multiplexers: behind a gate they can't be moved to the leaves
+# that meet the port budget's mean arrival, and one such gate's registers
+# arrived 32 ps late.
+set port_registers {
+  u_axi_master.ar_address u_axi_master.ar_len u_axi_master.aw_address u_axi_master.aw_len
+  u_axi_master.r_data u_axi_master.r_error u_axi_master.w_data u_axi_master.w_last u_axi_master.w_strb
+  u_desc_mux.ftl_desc_data u_resp_poster.pin_data u_resp_poster.seg_address
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 12 -except $port_registers
 
 # Registers stay one for one with the RTL until it is frozen, so that the
 # sign-off check against the RTL can pair them by name.
