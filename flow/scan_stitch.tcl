@@ -39,16 +39,55 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Flops go up a column in bands of 2 um, left to right and back again
-proc serpentine {insts} {
-  set band [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set keyed {}
+# The registers behind one clock gate stay together in a chain. Each gate
+# gets a branch of its own in the tree, and a shift path from one gated
+# branch to another needed hold buffers five times as often as one inside
+# a branch. A gate's registers form one group, and every other register is
+# a group of its own.
+proc groups {insts} {
+  set members [dict create]
   foreach inst $insts {
-    lassign [centre $inst] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {[lindex [clock_source $net] 1] ? [$net getName] : [$inst getName]}]
+    dict lappend members $key $inst
+  }
+  set result {}
+  dict for {key group} $members {
+    set x 0
+    set y 0
+    foreach inst $group {
+      lassign [centre $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $group]
+    lappend result [list [expr {$x / $count}] [expr {$y / $count}] $group]
+  }
+  return $result
+}
+
+# Groups go up a column in bands of 2 um, left to right and back again, by
+# their centres, and so do the registers inside each group
+proc serpentine_key {x y} {
+  set band [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set row [expr {$y / $band}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+proc serpentine {entries} {
+  set keyed {}
+  foreach entry $entries {
+    lappend keyed [list {*}[serpentine_key [lindex $entry 0] [lindex $entry 1]] [lindex $entry 2]]
   }
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+proc chain_order {groups} {
+  set chain {}
+  foreach group [serpentine $groups] {
+    lappend chain {*}[serpentine [lmap inst $group { list {*}[centre $inst] $inst }]]
+  }
+  return $chain
 }
 
 # A chain never ends on the first stage of a synchroniser, which would put
@@ -64,16 +103,28 @@ proc safe_end {chain} {
   return $chain
 }
 
-# clk flops in 15 columns of equal count from west to east
+# clk groups in 15 columns of about equal count from west to east
 set clk_chains 15
-set by_x [lmap entry [lsort -integer -index 0 [lmap inst $clk_flops { list [lindex [centre $inst] 0] $inst }]] { lindex $entry 1 }]
-set per_chain [expr {int(ceil([llength $by_x] / double($clk_chains)))}]
-set chains {}
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  set column [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  lappend chains [safe_end [serpentine $column]]
+set per_chain [expr {[llength $clk_flops] / double($clk_chains)}]
+set columns {}
+set column {}
+set count 0
+foreach group [lsort -integer -index 0 [groups $clk_flops]] {
+  set size [llength [lindex $group 2]]
+  if {[llength $columns] < $clk_chains - 1 && $count + $size / 2.0 > $per_chain * ([llength $columns] + 1)} {
+    lappend columns $column
+    set column {}
+  }
+  lappend column $group
+  incr count $size
 }
-lappend chains [safe_end [serpentine $pcie_flops]]
+lappend columns $column
+
+set chains {}
+foreach column $columns {
+  lappend chains [safe_end [chain_order $column]]
+}
+lappend chains [safe_end [chain_order [groups $pcie_flops]]]
 
 # ----------------------------------------------------------------------------
 # Stitching
