@@ -43,6 +43,10 @@ foreach inst [$block getInsts] {
 
 set leaf_master BUFx12_ASAP7_75t_R
 
+# One SRAM a leaf. Two SRAM clock pins on one leaf with its twelve
+# registers gave those registers 64.9 ps of clock slew at TT, over the
+# limit of 60.
+set sram_leaves {}
 foreach entry $::sram_clock_pins {
   lassign $entry sram root
   set source [lindex [clock_source $root] 0]
@@ -53,7 +57,7 @@ foreach entry $::sram_clock_pins {
   set best_distance 0
   foreach leaf $leaves {
     lassign $leaf x y leaf_source net
-    if {$leaf_source ne $source} continue
+    if {$leaf_source ne $source || [dict exists $sram_leaves $net]} continue
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -61,6 +65,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} { error "cts: no register tree of $source for [$sram getName]" }
+  dict set sram_leaves $best 1
   [$sram findITerm clk] connect $best
   set driver [leaf_driver $best]
   if {[[$driver getMaster] getName] ne $leaf_master} {
