@@ -36,8 +36,8 @@ them and the fetch 4,278, and their per-queue arrays (indices, room,
 coalescing counts and deadlines) alone hold 5,888. Each register bit costs a
 flop and an inverter, because the kit's scan flops have only an inverted
 output, and a hold multiplexer unless its enable is clock-gated. With the
-clock gates of section 6, synthesis gives 88,092 cells and the final layout
-121,718 placed instances, against 106,034 and 132,057 without them. The
+clock gates of section 6, synthesis gives 88,935 cells and the final layout
+115,139 placed instances, against 106,034 and 132,057 without them. The
 rest of the gap to 85,000 lies in the per-queue state, which only a move of
 those arrays into SRAM would close.
 
@@ -380,15 +380,21 @@ shift      constraints/shift.sdc ``scan_en`` = 1, both clocks at 100 MHz
 There is no on-chip clock mux. In shift mode the tester drives both clock
 ports at 100 MHz, so chains never cross domains: chain 15 holds the
 ``pcie_clk`` registers and chains 0 to 14 the ``clk`` registers. Scan uses
-mux-D flops, swapped in and stitched by location in the layout flow.
+mux-D flops, swapped in and stitched by location in the layout flow. The
+registers behind one clock gate stay together in a chain, because a shift
+path between two gates' branches needs hold buffers where one inside a
+branch does not. A gate's registers go whole into one chain, so the
+chains differ in length by up to a gate's register count.
 
 The pass-through's two clock gates are ICG cells behind the ``clock_gate``
 wrapper. Synthesis also gates the clock of every set of 12 or more register
 bits that share an enable, in place of a hold multiplexer at each bit: at
-BANKS = 6 that is 1,207 gates over 12,998 of the 25,150 register bits,
+BANKS = 6 that is 1,110 gates over 11,874 of the 25,150 register bits,
 mostly the per-queue indices, counts and deadlines of the poster and the
-fetch. The test enable of every gate is ``scan_en``, so that every register
-shifts.
+fetch. Synthesis gates no register on a port path, so that the clock tree
+stage of section 8 can move each of them to a leaf near the mean arrival of
+the port registers. The test enable of every gate is
+``scan_en``, so that every register shifts.
 
 Each reset is synchronised into its own domain by a two-flop synchroniser
 followed by one registered stage, and is used as a synchronous reset, because
@@ -446,7 +452,8 @@ The SRAM powers are 2 mW for each 256x128 and 64x256 macro and 1 mW for each
 smaller macro, 29 mW in all at BANKS = 6.
 
 The ``clk`` tree is built with a skew bound of 30 ps and clock wires
-estimated on M5, and balances the gated branches against the rest. After the tree, each SRAM clock pin hangs on the nearest leaf
+estimated on M5, and balances the gated branches against the rest. After
+the tree, each SRAM clock pin hangs on the nearest leaf
 buffer of the register tree, and port registers whose arrival lies far from
 the mean move to a nearby leaf, so that port budgets, which count from the
 mean arrival, hold. ``pcie_clk`` has its own small tree in the north.

@@ -70,6 +70,12 @@ layout_016 place   placement     -139.0   -2059     -6.0     n/a             n/a
 layout_016 cts     clock tree    -1.3     -2.8      13.9     n/a             n/a    18278
 layout_016 final   final         15.4     0         13.9     none            0      18587
 revb_006           respin        15.4     0         13.9     none            0      18587
+layout_017 place   placement     -59.9    -848      -6.2     n/a             n/a    17154
+layout_017 cts     clock tree    1.2      0         13.4     n/a             n/a    17846
+layout_017 final   final         11.1     0         12.6     none            0      17994
+layout_018 cts     clock tree    4.8      0         -0.2     n/a             n/a    18045
+layout_018 final   final         10.9     0         13.6     none            0      18185
+revb_007           respin        10.9     0         13.6     none            0      18185
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -153,12 +159,24 @@ revb_006           respin        15.4     0         13.9     none            0  
     more, their test enables joined to scan_en, and the spare clusters of
     the respin points at the registers that revision B joins: 121,718
     placed instances, 10,339 fewer than layout_015. The HB delay cells
-    for hold repair were tried and not kept. The final layout of revision
-    A.
+    for hold repair were tried and not kept. Superseded by layout_017.
 
 ``revb_006.rst``
     Revision B respun on layout_016. The reserve change takes a NOR2 and
     an inverter from the cluster beside ``seg_enable``.
+
+``layout_017.rst``
+    Scan chains that keep each clock gate's registers together, and port
+    registers kept out of the clock gating: 5,522 hold buffers against
+    11,953, and 114,652 placed instances. Its whole sign-off failed the
+    clock slew at TT. Superseded by layout_018.
+
+``layout_018.rst``
+    layout_017 with each SRAM clock pin on a leaf of its own: 115,139
+    placed instances. The final layout of revision A.
+
+``revb_007.rst``
+    Revision B respun on layout_018 by the script of revb_006.
 
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.
@@ -207,7 +225,10 @@ revb_006           respin        15.4     0         13.9     none            0  
 ``signoff_revb_full006.rst``
     Whole sign-off of revision B on revb_006 (layout_016): SIGNOFF PASS,
     29 checks.
-    ``signoff.csv`` holds the recorded figures of full020 and revb_full006.
+
+``signoff_full021.rst``
+    Whole sign-off of layout_017: the clock slew at TT failed on twelve
+    registers of a leaf that also clocked two SRAMs. Not kept.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
