@@ -230,6 +230,15 @@ revb_007           respin        10.9     0         13.6     none            0  
     Whole sign-off of layout_017: the clock slew at TT failed on twelve
     registers of a leaf that also clocked two SRAMs. Not kept.
 
+``signoff_full022.rst``
+    Whole sign-off of layout_018: SIGNOFF PASS, 28 checks, setup +13.1 ps,
+    power 140.2 mW.
+
+``signoff_revb_full007.rst``
+    Whole sign-off of revision B on revb_007 (layout_018): SIGNOFF PASS,
+    29 checks.
+    ``signoff.csv`` holds the recorded figures of full022 and revb_full007.
+
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
     RTL with the fetch and poster fixes and the layout_004 scripts: 128,228

@@ -12,10 +12,10 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: revision A, layout_016 (commit 8aff8f5): SIGNOFF PASS, 28 checks, run `full020`.
-Revision B, respun on layout_016 from spare cells (revb_006): SIGNOFF PASS,
-29 checks, run `revb_full006`; its GDS differs from revision A's only in
-metal and via layers.** The open items are listed below the table.
+**Status: revision A, layout_018 (commit e904faf): SIGNOFF PASS, 28 checks, run `full022`.
+Revision B, respun on layout_018 from spare cells (revb_007): SIGNOFF PASS, 29 checks,
+run `revb_full007`; its GDS differs from revision A's only in metal and via
+layers.** The open items are listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit. These
@@ -34,90 +34,93 @@ changes followed:
   timing reports (commits 84ca612 and 2e99f1e, checked by `make
   retime-check`).
 
-Layout_016 changes no RTL. Synthesis gates the clock of every enable shared
-by 12 register bits or more (1,207 gates over 12,998 bits) in place of a
-hold multiplexer at each bit, which cut the placed instances from 132,057 to
-121,718 (`runs/layout_016.rst`).
+Layouts 016 to 018 change no RTL. Synthesis gates the clock of every enable
+shared by 12 register bits or more in place of a hold multiplexer at each
+bit, except on the registers of port paths (1,110 gates over 11,874 bits).
+The scan chains keep each gate's registers together, which halved the hold
+buffers (5,963 against 11,953), and the placed instances fell from 132,057
+without gates to 121,718 on layout_016 and 115,139 on layout_018
+(`runs/layout_016.rst`, `runs/layout_017.rst`, `runs/layout_018.rst`).
 
 The outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052
 2.160 to 339.066 170.370 um (623 rows of 6,241 sites).
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. `full020` is a
-whole `signoff run` of layout_016 from a clean checkout of commit 8aff8f5
-(`runs/signoff_full020.rst`), and `revb_full006` the whole sign-off of
-revision B's respin of it (`runs/signoff_revb_full006.rst`); `layout_016`
-and `revb_006` are the flow's own runs (`runs/layout_016.rst`,
-`runs/revb_006.rst`) from the same commit. The commits after 8aff8f5
-change no layout: a synthesis make rule (2175c6d), a negative case of the
-scan shift check (2d44143, e169229) and records. `placed_draws` holds
-the placed draws of layout_015's netlist at seven densities
-(`runs/placed_draws.rst`); layout_016's are in its own record.
+Each figure names the commit and the run that produced it. `full022` is a
+whole `signoff run` of layout_018 from a clean checkout of commit e904faf
+(`runs/signoff_full022.rst`), and `revb_full007` the whole sign-off of
+revision B's respin of it (`runs/signoff_revb_full007.rst`); `layout_018`
+and `revb_007` are the flow's own runs (`runs/layout_018.rst`,
+`runs/revb_007.rst`) from the same commit. The commits after e904faf
+change no layout, only records. layout_017 has layout_018's netlist and
+placement, and its record holds the placed draws at seven densities
+(`runs/layout_017.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 8aff8f5, full020 |
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +22.0 ps func, +384.1 ps shift | 8aff8f5, full020 |
-| Hold at SS, TT and FF | WNS >= 0 | +13.1 ps (FF), +26.9 ps at SS | 8aff8f5, full020 |
-| Clock slew at TT | 60 ps | 50.6 ps | 8aff8f5, full020 |
-| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 19.5 ps | 8aff8f5, full020 |
-| Port spread on the routed layout, own check | 30 ps | 26.0 ps slow, 14.9 ps fast | 8aff8f5, layout_016 |
-| Static IR drop per rail | at most 3% | 2.28% at the bump points | 8aff8f5, full020 |
-| Power, workload at TT | (figure) | 141.3 mW (layout_015: 157.8 mW) | 8aff8f5, full020 |
-| Command IUs while scans run | one every 8 cycles | 7.95 cycles | 8aff8f5, full020 |
+| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | e904faf, full022 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +13.1 ps func, +347.6 ps shift | e904faf, full022 |
+| Hold at SS, TT and FF | WNS >= 0 | +13.2 ps (FF), +32.6 ps at SS | e904faf, full022 |
+| Clock slew at TT | 60 ps | 52.6 ps | e904faf, full022 |
+| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 19.3 ps | e904faf, full022 |
+| Port spread on the routed layout, own check | 30 ps | 19.3 ps slow, 12.5 ps fast | e904faf, layout_018 |
+| Static IR drop per rail | at most 3% | 2.28% at the bump points | e904faf, full022 |
+| Power, workload at TT | (figure) | 140.2 mW (layout_016: 141.3 mW) | e904faf, full022 |
+| Command IUs while scans run | one every 8 cycles | 7.95 cycles | e904faf, full022 |
 | Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.73 cycles (9.04 with 4-entry key write queues) | 2e99f1e, `make keyqueue`; 8827e5a for 9.04 |
-| Response IUs while scans run | one every 8 cycles | 7.74 cycles | 8aff8f5, full020 |
-| Completion to response write | at most 7 cycles | 6 cycles | 8aff8f5, full020 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | 8aff8f5, full020 |
-| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 8aff8f5, full020 |
-| Mutants caught | at least 85% | 96.7%, control 100%; the survivor is the one that the room reset proof covers | 8aff8f5, full020; `make prove-room` |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.6% | 8aff8f5, full020 |
-| Placed instances with spares | about 85,000 | 121,718 at BANKS = 6 (132,057 before clock gating), **over** | 8aff8f5, layout_016 |
-| Placed setup at SS before the tree | about -42 ps | -139.0 ps on layout_016 (density 0.62), -112.1 ps without the moved `reserve_room`; mean -126.9 ps over seven densities (-97.3 ps without it), against -104.3 ps for layout_015; **over** | 8aff8f5, layout_016 |
-| Synthesized cells | at most 1.5 x 170,000 | 88,073 (sign-off's count) | 8aff8f5, full020 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | 8aff8f5, layout_016 |
-| SLVT share of cells | at most 32% | 7.5% | 8aff8f5, layout_016 |
-| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 62.3% at the first placement | 8aff8f5, layout_016 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.05% final, 21.4 um, 84 clusters | 8aff8f5, layout_016 |
-| Router and DRC violations | 0 | 0 and 0 | 8aff8f5, full020 |
-| Revision B, at most 30 gates a change | metal only | 2 and 4 gates, 3 spare cells, 0 cells added, moved or resized | 8aff8f5, revb_006 |
-| Revision B's GDS against A's | metal and vias only | 229 shapes removed, 263 added, all metal or via | 8aff8f5, revb_006 |
-| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | 8aff8f5, revb_006 |
-| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +21.9 ps func at SS, hold +13.1 ps | 8aff8f5, revb_full006 |
+| Response IUs while scans run | one every 8 cycles | 7.74 cycles | e904faf, full022 |
+| Completion to response write | at most 7 cycles | 6 cycles | e904faf, full022 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | e904faf, full022 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | e904faf, full022 |
+| Mutants caught | at least 85% | 96.7%, control 100%; the survivor is the one that the room reset proof covers | e904faf, full022; `make prove-room` |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.6% | e904faf, full022 |
+| Placed instances with spares | about 85,000 | 115,139 at BANKS = 6 (121,718 on layout_016, 132,057 before clock gating), **over** | e904faf, layout_018 |
+| Placed setup at SS before the tree | about -42 ps | -59.9 ps on layout_018 (density 0.62), -51.3 ps without the moved `reserve_room`; mean -153.2 ps over seven densities (-143.4 ps without it), against -126.9 ps for layout_016; **over** | e904faf, layout_017 (same placement) |
+| Synthesized cells | at most 1.5 x 170,000 | 88,916 (sign-off's count) | e904faf, full022 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | e904faf, layout_018 |
+| SLVT share of cells | at most 32% | 8.7% | e904faf, layout_018 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 62.6% at the first placement | e904faf, layout_018 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.15% final, 21.2 um, 82 clusters | e904faf, layout_018 |
+| Router and DRC violations | 0 | 0 and 0 | e904faf, full022 |
+| Revision B, at most 30 gates a change | metal only | 2 and 3 gates, 3 spare cells, 0 cells added, moved or resized | e904faf, revb_007 |
+| Revision B's GDS against A's | metal and vias only | 224 shapes removed, 295 added, all metal or via | e904faf, revb_007 |
+| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | e904faf, revb_007 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +13.1 ps func at SS, hold +13.2 ps, frozen 7 of 7 | e904faf, revb_full007 |
 
 ## Open items
 
-- Size: 121,718 placed instances against about 85,000, at the smallest
-  number of banks the plan allows (6). Clock gates from synthesis took
-  10,339 instances off layout_015's 132,057, although hold repair then
-  needed 11,900 buffers in place of 5,707. The rest is per-queue state:
-  the poster's and the fetch's per-queue arrays hold 5,888 of the 25,150
-  register bits, and every register bit costs a flop and an inverter,
-  because the kit's scan flops have only an inverted output. Moving those
-  arrays into SRAM would be the next step. It changes the plan's memories,
-  so it needs a new RTL release and the same design review as the plan.
-  A layout that also let hold repair use the HB delay cells reached
-  114,790 instances, but its tree spread the port registers by 32.2 ps at
-  the slow corner, over the plan's 30 ps, and it was not taken to sign-off
-  (`runs/layout_016.rst`, section 4).
-- Placed setup before the tree: -139.0 ps at SS on layout_016 at the
-  flow's density, against the aim of about -42 ps. The worst path there
-  ends at `reserve_room`, which the flow now places beside `seg_enable`
-  for revision B's respin, and which the repair of the clock tree stage
-  mends; the worst path without it is -112.1 ps. Over seven densities the
-  mean is -126.9 ps, or -97.3 ps without that register, against -104.3 ps
-  for layout_015 (`runs/layout_016.rst`, `runs/placed_draws.rst`). The
-  groups that remain cross the die or fan out to a per-queue array (the
-  fetch's index difference, the poster's room and space check, the
-  completion lookup into the banks, a bank's key compare), and which of
-  them is worst changes with each draw. Timing closes after the clock tree
-  and at sign-off.
+- Size: 115,139 placed instances against about 85,000, at the smallest
+  number of banks the plan allows (6). Clock gates from synthesis and scan
+  chains that keep each gate's registers together took 16,918 instances
+  off layout_015's 132,057, and hold repair needs 5,963 buffers (layout_015:
+  5,707). The rest is per-queue state: the poster's and the fetch's
+  per-queue arrays hold 5,888 of the 25,150 register bits, and every
+  register bit costs a flop and an inverter, because the kit's scan flops
+  have only an inverted output. Moving those arrays into SRAM would be the
+  next step. It changes the plan's memories, so it needs a new RTL release
+  and the same design review as the plan. Letting hold repair use the HB
+  delay cells was tried on layout_016 and not kept (`runs/layout_016.rst`,
+  section 4).
+- Placed setup before the tree: -59.9 ps at SS on layout_018's placement at
+  the flow's density, against the aim of about -42 ps. The worst path there
+  ends at `reserve_room`, which the flow places beside `seg_enable` for
+  revision B's respin, and which the repair of the clock tree stage mends;
+  the worst path without it is -51.3 ps. Over seven densities the mean is
+  -153.2 ps, or -143.4 ps without that register, against -126.9 ps for
+  layout_016; single draws scatter by about 50 ps
+  (`runs/layout_017.rst`, section 3). The groups that remain cross the die
+  or fan out to a per-queue array (the configuration read-back from the
+  completion pin register, the poster's producer, room and space
+  arithmetic, a bank's head entry), and which of them is worst changes
+  with each draw. Timing closes after the clock tree and at sign-off.
+- The scan chains are of unequal length, 1,474 to 1,846 flops on `clk`
+  (mean 1,662), because a clock gate's registers go whole into one chain.
+  The longest chain sets the shift time, 11% over equal chains.
 - The session that writes the hand-off's slow timing view, whose inputs
-  have no driving cell, reads a hold miss of 7.56 ps at the pass-through
-  input `pt_in_data[47]` on layout_016 (PQI Engine Integration Notes,
-  section 7.2).
-  Sign-off times the same ports with their driving cell.
+  have no driving cell, reads a hold miss of 3.06 ps at the pass-through
+  input `pt_in_data[459]` on layout_018 (PQI Engine Integration Notes,
+  section 7.2). Sign-off times the same ports with their driving cell.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
   are not read, as the interface specification states. They are listed
@@ -143,14 +146,15 @@ the placed draws of layout_015's netlist at seven densities
   proof, and reaches the poster's space arithmetic rarely, which its own
   SAT proof covers. The poster's configuration and lookup outputs are
   compared only while their valid is high.
-- The flow's own drop analysis, with its default activity, reads 2.91% VDD
-  and 2.10% VSS on layout_016 (3.38% and 3.22% on layout_015, before the
+- The flow's own drop analysis, with its default activity, reads 2.94% VDD
+  and 2.12% VSS on layout_018 (3.38% and 3.22% on layout_015, before the
   clock gates). Sign-off's drop check, with the workload's activity,
   judges the drop.
 - The layout flow puts input port buffers back after the clock tree stage's
-  repair and holds them dont_touch, and moves registers far from their
-  leaf buffer, because the whole sign-offs full017 and full018 failed on
-  these. Neither step is checked by the project's own scripts; sign-off's
+  repair and holds them dont_touch, moves registers far from their leaf
+  buffer, and gives each SRAM clock pin a leaf of its own, because the
+  whole sign-offs full017, full018 and full021 failed on these. None of
+  these steps is checked by the project's own scripts; sign-off's
   electrical and clocks checks judge them.
 
 `signoff/pending` is empty: no sign-off item is waived.
