@@ -189,9 +189,14 @@ module axi_master (
   logic                   order_pop;
   logic                   head_fetch;
 
-  assign order_full  = order_count == 3'(ORDER_DEPTH);
-  assign order_empty = order_count == 3'd0;
-  assign head_fetch  = order_source[order_head];
+  (* keep *) logic [2:0]  order_count_up;
+  (* keep *) logic [2:0]  order_count_down;
+
+  assign order_count_up   = order_count + 3'd1;
+  assign order_count_down = order_count - 3'd1;
+  assign order_full       = order_count == 3'(ORDER_DEPTH);
+  assign order_empty      = order_count == 3'd0;
+  assign head_fetch       = order_source[order_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,7 +208,12 @@ module axi_master (
         order_tail <= order_tail + 2'd1;
       if (order_pop)
         order_head <= order_head + 2'd1;
-      order_count <= order_count + {2'b0, order_push} - {2'b0, order_pop};
+      // A choice between counts made ahead: push and pop come late, from
+      // the AXI ready inputs
+      if (order_push & ~order_pop)
+        order_count <= order_count_up;
+      else if (order_pop & ~order_push)
+        order_count <= order_count_down;
     end
   end
 

@@ -200,11 +200,20 @@ module ctx_alloc
     end
   end
 
+  // Both counts are made ahead of fire, which comes late from the bank
+  // choice, and kept apart: built as one sum under fire's choice they made
+  // a ripple of full adders behind it.
+  (* keep *) logic [TAG_W:0] task_count_up;
+  (* keep *) logic [TAG_W:0] task_count_down;
+
+  assign task_count_up   = task_count + 1'b1;
+  assign task_count_down = task_count - 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst)
       task_count <= '0;
     else if (fire != commit_valid)
-      task_count <= fire ? task_count + 1'b1 : task_count - 1'b1;
+      task_count <= fire ? task_count_up : task_count_down;
   end
 
 endmodule

@@ -119,6 +119,54 @@ package pqi_pkg;
   };
 
   // --------------------------------------------------------------------------
+  // Outbound space test
+  // --------------------------------------------------------------------------
+
+  // Free elements of an outbound ring, modulo 2^INDEX_W, for each order of
+  // the producer and consumer indices:
+  //   producer ahead: last + consumer - producer
+  //                   = last + consumer + ~producer + 1, whose three rows
+  //                   are first reduced to two by full adders;
+  //   producer behind: consumer - producer - 1 = consumer + ~producer.
+  // For k <= 7, free < k is "bits 11 to 3 of free are zero and bits 2 to 0
+  // are below k". With free = a + b + c, bits 2 to 0 come from a 3-bit sum
+  // with its carry out c3, and bits 11 to 3 are zero exactly when
+  // a[3] ^ b[3] == c3 and a[i] ^ b[i] == a[i-1] | b[i-1] for i = 4 to 11:
+  // each sum bit is then 0, so the carry out of bit i-1 is a | b there. Both
+  // tests are a few gates deep. A free sum written with '+' and a compare
+  // behind it were built as a ripple of full adders, the latest path of a
+  // placed layout.
+  function automatic logic [3:0] space_parts(input logic [INDEX_W-1:0] a, input logic [INDEX_W-1:0] b,
+                                             input logic c);
+    logic [3:0] low;
+    logic       upper_zero;
+    low        = {1'b0, a[2:0]} + {1'b0, b[2:0]} + {3'b0, c};
+    upper_zero = (a[3] ^ b[3]) == low[3];
+    for (int i = 4; i < INDEX_W; i++)
+      upper_zero = upper_zero & ((a[i] ^ b[i]) == (a[i-1] | b[i-1]));
+    return {upper_zero, low[2:0]};
+  endfunction
+
+  // {short, room}: short where free < n, room where free >= n + 2 (n is 1,
+  // 2 or 4, the elements of one response)
+  function automatic logic [1:0] space_flags(input logic [INDEX_W-1:0] producer,
+                                             input logic [INDEX_W-1:0] consumer,
+                                             input logic [INDEX_W-1:0] last,
+                                             input logic [2:0]         n);
+    logic [INDEX_W-1:0] ahead_a;
+    logic [INDEX_W-1:0] ahead_b;
+    logic [3:0]         parts;
+    logic [2:0]         room_n;
+    ahead_a = last ^ consumer ^ ~producer;
+    ahead_b = {(last[INDEX_W-2:0] & consumer[INDEX_W-2:0]) | (last[INDEX_W-2:0] & ~producer[INDEX_W-2:0]) |
+               (consumer[INDEX_W-2:0] & ~producer[INDEX_W-2:0]), 1'b0};
+    parts   = (producer >= consumer) ? space_parts(ahead_a, ahead_b, 1'b1)
+                                     : space_parts(consumer, ~producer, 1'b0);
+    room_n  = n + 3'd2;
+    return {parts[3] & (parts[2:0] < n), ~parts[3] | (parts[2:0] >= room_n)};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Inbound path latency
   // --------------------------------------------------------------------------
 

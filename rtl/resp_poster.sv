@@ -388,13 +388,29 @@ module resp_poster
       free_after_take[task_slot] = 1'b0;
   end
 
+  // The lowest free slot: an OR over the slots below each one, built as a
+  // tree of log2(SLOTS_STAGED) rows, then the slot's number from its one-hot
+  // flag. Written as a search from the top it was built as a chain of 32
+  // links behind the take.
+  function automatic logic [SLOT_BITS-1:0] lowest_one(input logic [SLOTS_STAGED-1:0] flags);
+    logic [SLOTS_STAGED-1:0] below;
+    logic [SLOTS_STAGED-1:0] first;
+    logic [SLOT_BITS-1:0]    index;
+    below = {flags[SLOTS_STAGED-2:0], 1'b0};
+    for (int span = 1; span < SLOTS_STAGED; span *= 2)
+      below = below | (below << span);
+    first = flags & ~below;
+    index = '0;
+    for (int s = 0; s < SLOTS_STAGED; s++)
+      index = index | (SLOT_BITS'(s) & {SLOT_BITS{first[s]}});
+    return index;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_free <= '0;
-    end else begin
-      for (int s = SLOTS_STAGED - 1; s >= 0; s--)
-        if (free_after_take[s])
-          next_free <= SLOT_BITS'(s);
+    end else if (|free_after_take) begin
+      next_free <= lowest_one(free_after_take);
     end
   end
 
@@ -542,8 +558,14 @@ module resp_poster
     delta_last <= db_last;
   end
 
-  assign db_delta = (delta_new >= delta_old) ? delta_new - delta_old
-                                             : delta_new - delta_old + delta_last + 12'd1;
+  // Both differences are made apart from the compare and chosen after it:
+  // built as one sum behind the compare they made a ripple of full adders.
+  (* keep *) logic [INDEX_W-1:0] delta_ahead;
+  (* keep *) logic [INDEX_W-1:0] delta_wrap;
+
+  assign delta_ahead = delta_new - delta_old;
+  assign delta_wrap  = delta_new - delta_old + delta_last + 12'd1;
+  assign db_delta    = (delta_new >= delta_old) ? delta_ahead : delta_wrap;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -808,33 +830,39 @@ module resp_poster
   // --------------------------------------------------------------------------
 
   logic [2:0]         n_elements;
-  logic               producer_ahead;
-  (* keep *) logic [INDEX_W-1:0] free_ahead;
-  (* keep *) logic [INDEX_W-1:0] free_wrap;
   logic               short_next;
   logic               room_next;
-  logic [INDEX_W-1:0] to_end;
   logic               wraps;
   logic [2:0]         first_run;
   logic [INDEX_W-1:0] producer_next;
 
-  // Free elements as one sum for each order of the indices, kept apart so
-  // that the order is not chosen ahead of the sum, and both thresholds
-  // taken before the choice
-  assign n_elements     = elements(post_size);
-  assign producer_ahead = post_producer >= post_consumer;
-  assign free_ahead     = post_last + post_consumer - post_producer;
-  assign free_wrap      = post_consumer - post_producer - 12'd1;
-  assign short_next     = producer_ahead ? free_ahead < INDEX_W'(n_elements)
-                                         : free_wrap < INDEX_W'(n_elements);
-  assign room_next      = producer_ahead ? free_ahead >= INDEX_W'(n_elements) + 12'd2
-                                         : free_wrap >= INDEX_W'(n_elements) + 12'd2;
-  assign to_end        = post_last - post_producer;
-  assign wraps         = {1'b0, to_end} < {10'b0, n_elements} - 13'd1;
-  assign first_run     = (post_size <= 4'd1) ? 3'(to_end[1:0]) + 3'd1 : {1'b0, post_size[1:0]};
-  assign producer_next = ({1'b0, to_end} < {10'b0, n_elements})
-                         ? INDEX_W'(n_elements) - 12'd1 - to_end
-                         : post_producer + INDEX_W'(n_elements);
+  // The space test, short and room, is the package function space_flags;
+  // make retime-check proves it equal to the sums as written.
+  logic [1:0]         space_flags_next;
+
+  assign n_elements       = elements(post_size);
+  assign space_flags_next = space_flags(post_producer, post_consumer, post_last, n_elements);
+  assign short_next       = space_flags_next[1];
+  assign room_next        = space_flags_next[0];
+
+  // Elements to the end of the ring, post_last - post_producer, are
+  // compared with the response's elements by space_parts, as the free
+  // count is (bits 1 to 0 of that difference give the first run). Both
+  // next producer indices are made apart and chosen after the compare: as
+  // one sum behind it they made a ripple of full adders. make retime-check
+  // proves these forms equal to the sums.
+  logic [3:0]                    end_parts;
+  logic                          end_short;
+  (* keep *) logic [INDEX_W-1:0] index_wrap;
+  (* keep *) logic [INDEX_W-1:0] index_ahead;
+
+  assign end_parts        = space_parts(post_last, ~post_producer, 1'b1);
+  assign end_short        = end_parts[3] & (end_parts[2:0] < n_elements);
+  assign wraps            = end_parts[3] & (end_parts[2:0] < n_elements - 3'd1);
+  assign first_run        = (post_size <= 4'd1) ? 3'(end_parts[1:0]) + 3'd1 : {1'b0, post_size[1:0]};
+  assign index_wrap       = INDEX_W'(n_elements) - 12'd1 - post_last + post_producer;
+  assign index_ahead      = post_producer + INDEX_W'(n_elements);
+  assign producer_next    = end_short ? index_wrap : index_ahead;
 
   logic               space_short;
   logic [2:0]         run_end;

@@ -60,7 +60,6 @@ module resp_poster_coalesce
   logic               event_valid;
   logic [QUEUE_W-1:0] event_queue;
   logic [7:0]         event_threshold;
-  logic [NOW_W-1:0]   post_event_expiry;
   logic [LAP_W-1:0]   event_lap;
   logic               event_timed;
   logic [7:0]         event_count;
@@ -84,14 +83,30 @@ module resp_poster_coalesce
     end
   end
 
-  // One cycle more keeps the first visit after the cycle of the update
-  assign post_event_expiry = now + NOW_W'(post_event_timeout) + NOW_W'(1);
+  // One cycle more keeps the first visit after the cycle of the update.
+  // The lap is the upper part of the expiry plus 0, 1 or 2: the carry out of
+  // the lower part, and one more where the queue's visit in that lap has
+  // passed. The three upper sums are made apart and chosen after the lower
+  // part: as one sum behind the compare they made a ripple of full adders.
+  logic [QUEUE_W:0]   expiry_low;
+  (* keep *) logic [LAP_W-1:0] lap_base;
+  (* keep *) logic [LAP_W-1:0] lap_next;
+  (* keep *) logic [LAP_W-1:0] lap_after;
+  logic [1:0]         lap_step;
+  logic [LAP_W-1:0]   lap_new;
+
+  assign expiry_low        = {1'b0, now[QUEUE_W-1:0]} + {1'b0, post_event_timeout[QUEUE_W-1:0]} + (QUEUE_W+1)'(1);
+  assign lap_base          = now[NOW_W-1:QUEUE_W] + LAP_W'(post_event_timeout[15:QUEUE_W]);
+  assign lap_next          = now[NOW_W-1:QUEUE_W] + LAP_W'(post_event_timeout[15:QUEUE_W]) + LAP_W'(1);
+  assign lap_after         = now[NOW_W-1:QUEUE_W] + LAP_W'(post_event_timeout[15:QUEUE_W]) + LAP_W'(2);
+  assign lap_step          = {1'b0, expiry_low[QUEUE_W]} +
+                             {1'b0, post_event_queue < expiry_low[QUEUE_W-1:0]};
+  assign lap_new           = (lap_step == 2'd0) ? lap_base : (lap_step == 2'd1) ? lap_next : lap_after;
 
   always_ff @(posedge clk) begin
     event_queue     <= post_event_queue;
     event_threshold <= post_event_threshold;
-    event_lap       <= post_event_expiry[NOW_W-1:QUEUE_W] +
-                       LAP_W'(post_event_queue < post_event_expiry[QUEUE_W-1:0]);
+    event_lap       <= lap_new;
     event_timed     <= post_event_timeout != 16'd0;
     if (clear_select[post_event_queue] | (accepted & (irq_vector == post_event_queue)))
       event_count <= '0;

@@ -103,6 +103,21 @@ module resp_poster_room
       drop_entry[drop_tail] <= d_queue;
   end
 
+  // The entry at the head, registered: the value that drop_entry[drop_head]
+  // takes at each edge, with the write of that edge passed through. The read
+  // stage's queue then needs no select behind the head pointer.
+  logic [QUEUE_W-1:0] drop_front;
+  logic [1:0]         drop_head_next;
+
+  assign drop_head_next = rst ? 2'd0 : drop_pop ? drop_head + 2'd1 : drop_head;
+
+  always_ff @(posedge clk) begin
+    if (d_valid & (drop_tail == drop_head_next))
+      drop_front <= d_queue;
+    else
+      drop_front <= drop_entry[drop_head_next];
+  end
+
   // --------------------------------------------------------------------------
   // Read stage
   // --------------------------------------------------------------------------
@@ -126,7 +141,7 @@ module resp_poster_room
   logic [SLACK_W-1:0] c_sum;
 
   assign e_valid    = a_valid | drop_pop;
-  assign e_queue    = a_valid ? a_queue : drop_entry[drop_head];
+  assign e_queue    = a_valid ? a_queue : drop_front;
   assign e_elements = elements(element_size[e_queue*4 +: 4]);
 
   // Same-queue bypass from the write stage and from a restart

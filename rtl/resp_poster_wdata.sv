@@ -81,8 +81,13 @@ module resp_poster_wdata
   logic       job_pop;
   job_t       job;
 
-  assign job_space = job_count < 4'(JOBS);
-  assign job       = jobs[job_head];
+  (* keep *) logic [3:0] job_count_up;
+  (* keep *) logic [3:0] job_count_down;
+
+  assign job_space      = job_count < 4'(JOBS);
+  assign job_count_up   = job_count + 4'd1;
+  assign job_count_down = job_count - 4'd1;
+  assign job            = jobs[job_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,7 +99,12 @@ module resp_poster_wdata
         job_tail <= job_tail + 3'd1;
       if (job_pop)
         job_head <= job_head + 3'd1;
-      job_count <= job_count + {3'b0, job_valid} - {3'b0, job_pop};
+      // A choice between counts made ahead, since job_valid comes late
+      // from the completion port
+      if (job_valid & ~job_pop)
+        job_count <= job_count_up;
+      else if (job_pop & ~job_valid)
+        job_count <= job_count_down;
     end
   end
 

@@ -144,7 +144,7 @@ module room_reset
 
   // A drop entry is compared only while it is queued, because an entry that
   // was never written since reset holds a different power-up value in each
-  // copy.
+  // copy. So is the registered head entry.
   always_comb begin
     if (started) begin
       assert (u_reset.a_valid    == u_mutant.a_valid);
@@ -159,6 +159,11 @@ module room_reset
         if (3'(k) < u_reset.drop_count)
           assert (u_reset.drop_entry[2'(u_reset.drop_head + 2'(k))] ==
                   u_mutant.drop_entry[2'(u_reset.drop_head + 2'(k))]);
+      // The registered head entry is the entry at the head
+      if (u_reset.drop_count != 3'd0) begin
+        assert (u_reset.drop_front == u_reset.drop_entry[u_reset.drop_head]);
+        assert (u_mutant.drop_front == u_mutant.drop_entry[u_mutant.drop_head]);
+      end
 
       assert (u_reset.we_valid  == u_mutant.we_valid);
       assert (u_reset.wc_valid  == u_mutant.wc_valid);
