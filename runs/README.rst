@@ -76,6 +76,10 @@ layout_017 final   final         11.1     0         12.6     none            0  
 layout_018 cts     clock tree    4.8      0         -0.2     n/a             n/a    18045
 layout_018 final   final         10.9     0         13.6     none            0      18185
 revb_007           respin        10.9     0         13.6     none            0      18185
+layout_019 place   placement     -53.4    -349      -6.4     n/a             n/a    17124
+layout_019 cts     clock tree    -2.1     -4.5      14.5     n/a             n/a    17898
+layout_019 final   final         12.4     0         14.1     none            0      18098
+revb_008           respin        12.4     0         14.1     none            0      18098
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -173,10 +177,23 @@ revb_007           respin        10.9     0         13.6     none            0  
 
 ``layout_018.rst``
     layout_017 with each SRAM clock pin on a leaf of its own: 115,139
-    placed instances. The final layout of revision A.
+    placed instances. Superseded by layout_019.
 
 ``revb_007.rst``
     Revision B respun on layout_018 by the script of revb_006.
+
+``placed_sums.rst``
+    Late counts and sums rebuilt as choices between values made ahead
+    (commit e074420), placed at seven densities: mean WNS -76.1 ps against
+    -153.2 ps. Four placements that held the banks to their SRAMs, not
+    kept.
+
+``layout_019.rst``
+    The RTL of commit e074420 with layout_018's scripts: 115,549 placed
+    instances, placed at -53.4 ps. The final layout of revision A.
+
+``revb_008.rst``
+    Revision B respun on layout_019 by the script of revb_006.
 
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.

@@ -33,14 +33,22 @@ changes followed:
   their late selects with every port's cycle behaviour kept, for the placed
   timing reports (commits 84ca612 and 2e99f1e, checked by `make
   retime-check`).
+- late counts and sums of the allocator, the poster, its write data,
+  coalescing and room accounting, and the AXI master rebuilt as choices
+  between values made ahead, with every port's cycle behaviour kept, for
+  the placed timing reports (commit e074420, checked by `make
+  retime-check`, which proves five of the modules equal to their copies
+  from e309f4e; `runs/placed_sums.rst`).
 
-Layouts 016 to 018 change no RTL. Synthesis gates the clock of every enable
-shared by 12 register bits or more in place of a hold multiplexer at each
-bit, except on the registers of port paths (1,110 gates over 11,874 bits).
-The scan chains keep each gate's registers together, which halved the hold
-buffers (5,963 against 11,953), and the placed instances fell from 132,057
-without gates to 121,718 on layout_016 and 115,139 on layout_018
-(`runs/layout_016.rst`, `runs/layout_017.rst`, `runs/layout_018.rst`).
+Layouts 016 to 018 change no RTL; layout_019 is the RTL of e074420 with
+layout_018's scripts. Synthesis gates the clock of every enable shared by
+12 register bits or more in place of a hold multiplexer at each bit, except
+on the registers of port paths (1,110 gates over 11,874 bits). The scan
+chains keep each gate's registers together, which halved the hold buffers
+(5,963 against 11,953 on layout_018), and the placed instances fell from
+132,057 without gates to 121,718 on layout_016, 115,139 on layout_018 and
+115,549 on layout_019 (`runs/layout_016.rst`, `runs/layout_017.rst`,
+`runs/layout_018.rst`, `runs/layout_019.rst`).
 
 The outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052
 2.160 to 339.066 170.370 um (623 rows of 6,241 sites).
@@ -90,42 +98,45 @@ placement, and its record holds the placed draws at seven densities
 
 ## Open items
 
-- Size: 115,139 placed instances against about 85,000, at the smallest
+- Size: 115,549 placed instances against about 85,000, at the smallest
   number of banks the plan allows (6). Clock gates from synthesis and scan
   chains that keep each gate's registers together took 16,918 instances
-  off layout_015's 132,057, and hold repair needs 5,963 buffers (layout_015:
-  5,707). The rest is per-queue state: the poster's and the fetch's
-  per-queue arrays hold 5,888 of the 25,150 register bits, and every
+  off layout_015's 132,057 (layout_018), and hold repair needs 6,201
+  buffers (layout_015: 5,707). The rest is per-queue state: the poster's
+  and the fetch's per-queue arrays hold 5,888 of the 25,156 register bits, and every
   register bit costs a flop and an inverter, because the kit's scan flops
   have only an inverted output. Moving those arrays into SRAM would be the
   next step. It changes the plan's memories, so it needs a new RTL release
   and the same design review as the plan. Letting hold repair use the HB
   delay cells was tried on layout_016 and not kept (`runs/layout_016.rst`,
   section 4).
-- Placed setup before the tree: -59.9 ps at SS on layout_018's placement at
-  the flow's density, against the aim of about -42 ps. The worst path there
-  ends at `reserve_room`, which the flow places beside `seg_enable` for
-  revision B's respin, and which the repair of the clock tree stage mends;
-  the worst path without it is -51.3 ps. Over seven densities the mean is
-  -153.2 ps, or -143.4 ps without that register, against -126.9 ps for
-  layout_016; single draws scatter by about 50 ps
-  (`runs/layout_017.rst`, section 3). The groups that remain cross the die
-  or fan out to a per-queue array (the configuration read-back from the
-  completion pin register, the poster's producer, room and space
-  arithmetic, a bank's head entry), and which of them is worst changes
-  with each draw. Timing closes after the clock tree and at sign-off.
-- The scan chains are of unequal length, 1,474 to 1,846 flops on `clk`
-  (mean 1,662), because a clock gate's registers go whole into one chain.
-  The longest chain sets the shift time, 11% over equal chains.
+- Placed setup before the tree: -53.4 ps at SS on layout_019 at the flow's
+  density (TNS -349 ps), against the aim of about -42 ps. Over seven
+  densities the mean is -76.1 ps (layout_018's RTL: -153.2 ps); one draw
+  of seven is within 5% of the period (-39.7 ps at 0.65) and two more
+  within 6.5% (-50.7 and -53.4 ps); single draws scatter by about 50 ps (`runs/placed_sums.rst`). The
+  worst groups of the draws are counts and sums that are still ripples
+  (the poster's `free_count`, the consumed count's kept sum, the fetch's
+  12 x 4 product), the synchronous reset's tree, and paths of banks 3 to 5,
+  whose state flops global placement puts in the west half, up to 200 um
+  from their SRAMs, while the plan puts them at the x of their slice. Four
+  placements that held the banks to their SRAMs moved the poster or the
+  fetch instead and were worse (`runs/placed_sums.rst`, section 4); a
+  floorplan that also places the poster and the fetch is not done. Timing
+  closes after the clock tree and at sign-off.
+- The scan chains are of unequal length, 1,508 to 1,817 flops on `clk`
+  (mean 1,662) on layout_019, because a clock gate's registers go whole
+  into one chain. The longest chain sets the shift time, 9% over equal
+  chains.
 - The session that writes the hand-off's slow timing view, whose inputs
-  have no driving cell, reads a hold miss of 3.06 ps at the pass-through
-  input `pt_in_data[459]` on layout_018 (PQI Engine Integration Notes,
+  have no driving cell, reads a hold miss of 1.46 ps at the pass-through
+  input `pt_in_data[74]` on layout_019 (PQI Engine Integration Notes,
   section 7.2). Sign-off times the same ports with their driving cell.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
   are not read, as the interface specification states. They are listed
   under `[[allow]]` in `signoff/pqi_engine.toml` with their reasons.
-- One mutant survives in sign-off's count (`resp_poster_room.sv:185`, the
+- One mutant survives in sign-off's count (`resp_poster_room.sv:200`, the
   reset of the OQ slack held off). The room reset proof (`make
   prove-room`, `tests/formal/README.rst`) shows for all 64 queues that the
   room flags equal the design's, and proves the two restart rules it rests
@@ -141,13 +152,17 @@ placement, and its record holds the placed draws at seven densities
   scans back to back, where the fence between scans costs the difference.
   This was seen in scratch builds of the key write queue run and is not a
   committed test. The committed runs use the workload's bus and pass.
-- The retime check compares the split modules (bank, poster, its
-  coalescing, fetch) with the release before on random inputs, not by
-  proof, and reaches the poster's space arithmetic rarely, which its own
-  SAT proof covers. The poster's configuration and lookup outputs are
-  compared only while their valid is high.
-- The flow's own drop analysis, with its default activity, reads 2.94% VDD
-  and 2.12% VSS on layout_018 (3.38% and 3.22% on layout_015, before the
+- The retime check compares the modules split after commit 4843746 (bank,
+  poster, its coalescing, fetch) and the room accounting with their
+  earlier copies on random inputs, not by proof, and reaches the poster's
+  space arithmetic rarely, which its own SAT proof covers. The poster's
+  configuration and lookup outputs are compared only while their valid is
+  high. The rebuilt sums of commit e074420 are proved register by register
+  against e309f4e for five modules; the room, which gained a register, is
+  only compared on random inputs, and its reset proof carries the new
+  register's invariant.
+- The flow's own drop analysis, with its default activity, reads 2.95% VDD
+  and 2.13% VSS on layout_019 (3.38% and 3.22% on layout_015, before the
   clock gates). Sign-off's drop check, with the workload's activity,
   judges the drop.
 - The layout flow puts input port buffers back after the clock tree stage's
