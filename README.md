@@ -45,7 +45,7 @@ layout_018's scripts. Synthesis gates the clock of every enable shared by
 12 register bits or more in place of a hold multiplexer at each bit, except
 on the registers of port paths (1,110 gates over 11,874 bits). The scan
 chains keep each gate's registers together, which halved the hold buffers
-(5,963 against 11,953 on layout_018), and the placed instances fell from
+(5,963 on layout_018 against 11,953 on layout_016), and the placed instances fell from
 132,057 without gates to 121,718 on layout_016, 115,139 on layout_018 and
 115,549 on layout_019 (`runs/layout_016.rst`, `runs/layout_017.rst`,
 `runs/layout_018.rst`, `runs/layout_019.rst`).
@@ -100,30 +100,31 @@ placement, and its record holds the placed draws at seven densities
 
 - Size: 115,549 placed instances against about 85,000, at the smallest
   number of banks the plan allows (6). Clock gates from synthesis and scan
-  chains that keep each gate's registers together took 16,918 instances
-  off layout_015's 132,057 (layout_018), and hold repair needs 6,201
-  buffers (layout_015: 5,707). The rest is per-queue state: the poster's
-  and the fetch's per-queue arrays hold 5,888 of the 25,156 register bits, and every
-  register bit costs a flop and an inverter, because the kit's scan flops
-  have only an inverted output. Moving those arrays into SRAM would be the
-  next step. It changes the plan's memories, so it needs a new RTL release
-  and the same design review as the plan. Letting hold repair use the HB
-  delay cells was tried on layout_016 and not kept (`runs/layout_016.rst`,
-  section 4).
+  chains that keep each gate's registers together took 16,918 instances off
+  layout_015's 132,057 on layout_018, and hold repair needs 6,201 buffers on
+  layout_019 (layout_015: 5,707). The rest is per-queue state: the poster's
+  and the fetch's per-queue arrays hold 5,888 of the 25,156 register bits,
+  and every register bit costs a flop and an inverter, because the kit's
+  scan flops have only an inverted output. Moving those arrays into SRAM
+  would be the next step. It changes the plan's memories, so it needs a new
+  RTL release and the same design review as the plan. Letting hold repair
+  use the HB delay cells was tried on layout_016 and not kept
+  (`runs/layout_016.rst`, section 4).
 - Placed setup before the tree: -53.4 ps at SS on layout_019 at the flow's
   density (TNS -349 ps), against the aim of about -42 ps. Over seven
-  densities the mean is -76.1 ps (layout_018's RTL: -153.2 ps); one draw
-  of seven is within 5% of the period (-39.7 ps at 0.65) and two more
-  within 6.5% (-50.7 and -53.4 ps); single draws scatter by about 50 ps (`runs/placed_sums.rst`). The
-  worst groups of the draws are counts and sums that are still ripples
-  (the poster's `free_count`, the consumed count's kept sum, the fetch's
-  12 x 4 product), the synchronous reset's tree, and paths of banks 3 to 5,
-  whose state flops global placement puts in the west half, up to 200 um
-  from their SRAMs, while the plan puts them at the x of their slice. Four
-  placements that held the banks to their SRAMs moved the poster or the
-  fetch instead and were worse (`runs/placed_sums.rst`, section 4); a
-  floorplan that also places the poster and the fetch is not done. Timing
-  closes after the clock tree and at sign-off.
+  densities the mean is -76.1 ps (layout_018's RTL: -153.2 ps); one draw of
+  seven is within 5% of the period (-39.7 ps at 0.65) and two more within
+  6.5% (-50.7 and -53.4 ps); single draws scatter by about 50 ps
+  (`runs/placed_sums.rst`). The worst groups of the draws are counts and
+  sums that are still ripples (the poster's `free_count`, the consumed
+  count's kept sum, the fetch's 12 x 4 product), the synchronous reset's
+  tree, and paths of banks 3 to 5, whose state flops global placement puts
+  in the west half, up to 200 um from their SRAMs, while the plan puts them
+  at the x of their slice. Four placements that held the banks to their
+  SRAMs were worse: the poster or the fetch moved away instead, or global
+  placement ended far from converged (`runs/placed_sums.rst`, section 4); a floorplan that also places the
+  poster and the fetch is not done. Timing closes after the clock tree and
+  at sign-off.
 - The scan chains are of unequal length, 1,508 to 1,817 flops on `clk`
   (mean 1,662) on layout_019, because a clock gate's registers go whole
   into one chain. The longest chain sets the shift time, 9% over equal
