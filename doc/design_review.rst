@@ -44,13 +44,13 @@ DR-07  A command waiting for a slot at scan  high     A TMF is a fence          
 DR-08  The abort notice at scan end also     high     Abort-start descriptor in     FTL model in the testbench
        aborted commands that arrived after            arrival order, abort-end      checks descriptor order in
        the TMF                                        with the count at scan end    every run
-DR-09  Revision B needed a flag pipeline     high     Revision A carries the flag   Respin revb_007, change 1
+DR-09  Revision B needed a flag pipeline     high     Revision A carries the flag   Respin revb_008, change 1
        and a counter that revision A's                and both counts               in 2 gates, and revision B's
        synthesis removes                                                            bench
 DR-10  The north row did not fit with keys   medium   Key pairs packed outward      First floorplan run and the
        above their bodies                             within about 50 um            floorplan check
 DR-11  Output budgets seemed to leave no     medium   Port registers balanced       Sign-off clocks check, run
-       room for clock insertion delay                 within 30 ps of the mean      full022 (19.3 ps of 41.7),
+       room for clock insertion delay                 within 30 ps of the mean      full023 (22.9 ps of 41.7),
                                                                                     and the clock-tree check
 DR-12  The estimate summed synthesised       medium   Target in placed instances,   Trial synthesis and first
        cells against a target of placed               BANKS set after the first     placement, runs table
@@ -61,11 +61,11 @@ DR-14  The registered free finder gave one   medium   Slots in flight are masked
        slot to two commands when one bank
        had free slots
 DR-15  A fixed spare grid put clusters in    medium   Clusters placed after global  The floorplan check's spare
-       macros                                         placement                     distance, layout_018 (21.2 um
+       macros                                         placement                     distance, layout_019 (20.7 um
                                                                                     of 25)
-DR-16  About 3,000 SRAM inputs need hold     low      Counted in the estimate and   Routed hold of layout_018
-       buffers at FF                                  in the pin channels           (+13.6 ps) and sign-off run
-                                                                                    full022 (+13.2 ps)
+DR-16  About 3,000 SRAM inputs need hold     low      Counted in the estimate and   Routed hold of layout_019
+       buffers at FF                                  in the pin channels           (+14.1 ps) and sign-off run
+                                                                                    full023 (+13.4 ps)
 ====== ===================================== ======== ============================= ==============================
 
 3. Second review
@@ -89,8 +89,8 @@ R2-3   The TMF response can overtake the     medium   Allowed and stated; a     
 R2-4   One full OQ fills the staging and     high     Outbound admission: an IQ is  ``+test=oqfull``
        blocks all completions and TMFs                fetched only while its OQ has
                                                       room for every owed response
-R2-5   Revision B's threshold kept one       medium   B posts a normal response     Respin revb_007, change 2
-       element for TMF responses, not two             only if two elements stay     in 3 gates, and revision B's
+R2-5   Revision B's threshold kept one       medium   B posts a normal response     Respin revb_008, change 2
+       element for TMF responses, not two             only if two elements stay     in 4 gates, and revision B's
                                                       free after it                 ``+test=oqfull``
 R2-6   One-entry key write buffers stall     high     Key write queue of 8 entries  ``+test=fullbanks``; key
        the allocator during a scan over               per bank below 8 banks, 4     write queue run (``make

@@ -254,7 +254,10 @@ revb_008           respin        12.4     0         14.1     none            0  
 ``signoff_revb_full007.rst``
     Whole sign-off of revision B on revb_007 (layout_018): SIGNOFF PASS,
     29 checks.
-    ``signoff.csv`` holds the recorded figures of full022 and revb_full007.
+
+``signoff_full023.rst``
+    Whole sign-off of layout_019: SIGNOFF PASS, 28 checks, setup +15.7 ps,
+    power 140.9 mW.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
