@@ -75,7 +75,10 @@ Hand-off views                      all written and checked, 2,360 pins,
                                     4,632 arcs a corner, 4,335 spare and tie
                                     cells in the map; slow view +12.84 ps
                                     setup, -1.46 ps hold
-Early sign-off on the placed DEF    see section 3
+Early sign-off on the placed DEF    5 checks passed (lock, placement,
+                                    exceptions, constrained, sdc)
+Floorplan check and flow gate,      failed as they must
+negatives
 ==================================  ==========================================
 
 The hand-off's slow view session, which times the inputs without their
