@@ -259,6 +259,11 @@ revb_008           respin        12.4     0         14.1     none            0  
     Whole sign-off of layout_019: SIGNOFF PASS, 28 checks, setup +15.7 ps,
     power 140.9 mW.
 
+``signoff_revb_full008.rst``
+    Whole sign-off of revision B on revb_008 (layout_019): SIGNOFF PASS,
+    29 checks.
+    ``signoff.csv`` holds the recorded figures of full023 and revb_full008.
+
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
     RTL with the fetch and poster fixes and the layout_004 scripts: 128,228

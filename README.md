@@ -12,9 +12,9 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: revision A, layout_018 (commit e904faf): SIGNOFF PASS, 28 checks, run `full022`.
-Revision B, respun on layout_018 from spare cells (revb_007): SIGNOFF PASS, 29 checks,
-run `revb_full007`; its GDS differs from revision A's only in metal and via
+**Status: revision A, layout_019 (commit e074420): SIGNOFF PASS, 28 checks, run `full023`.
+Revision B, respun on layout_019 from spare cells (revb_008): SIGNOFF PASS, 29 checks,
+run `revb_full008`; its GDS differs from revision A's only in metal and via
 layers.** The open items are listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
@@ -55,46 +55,45 @@ The outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. `full022` is a
-whole `signoff run` of layout_018 from a clean checkout of commit e904faf
-(`runs/signoff_full022.rst`), and `revb_full007` the whole sign-off of
-revision B's respin of it (`runs/signoff_revb_full007.rst`); `layout_018`
-and `revb_007` are the flow's own runs (`runs/layout_018.rst`,
-`runs/revb_007.rst`) from the same commit. The commits after e904faf
-change no layout, only records. layout_017 has layout_018's netlist and
-placement, and its record holds the placed draws at seven densities
-(`runs/layout_017.rst`).
+Each figure names the commit and the run that produced it. `full023` is a
+whole `signoff run` of layout_019 from a clean checkout of commit e074420
+(`runs/signoff_full023.rst`), and `revb_full008` the whole sign-off of
+revision B's respin of it (`runs/signoff_revb_full008.rst`); `layout_019`
+and `revb_008` are the flow's own runs (`runs/layout_019.rst`,
+`runs/revb_008.rst`) from the same checkout, and `placed_sums` the placed
+draws at seven densities (`runs/placed_sums.rst`). The commits after
+e074420 change no layout, only records.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | e904faf, full022 |
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +13.1 ps func, +347.6 ps shift | e904faf, full022 |
-| Hold at SS, TT and FF | WNS >= 0 | +13.2 ps (FF), +32.6 ps at SS | e904faf, full022 |
-| Clock slew at TT | 60 ps | 52.6 ps | e904faf, full022 |
-| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 19.3 ps | e904faf, full022 |
-| Port spread on the routed layout, own check | 30 ps | 19.3 ps slow, 12.5 ps fast | e904faf, layout_018 |
-| Static IR drop per rail | at most 3% | 2.28% at the bump points | e904faf, full022 |
-| Power, workload at TT | (figure) | 140.2 mW (layout_016: 141.3 mW) | e904faf, full022 |
-| Command IUs while scans run | one every 8 cycles | 7.95 cycles | e904faf, full022 |
-| Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.73 cycles (9.04 with 4-entry key write queues) | 2e99f1e, `make keyqueue`; 8827e5a for 9.04 |
-| Response IUs while scans run | one every 8 cycles | 7.74 cycles | e904faf, full022 |
-| Completion to response write | at most 7 cycles | 6 cycles | e904faf, full022 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | e904faf, full022 |
-| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | e904faf, full022 |
-| Mutants caught | at least 85% | 96.7%, control 100%; the survivor is the one that the room reset proof covers | e904faf, full022; `make prove-room` |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.6% | e904faf, full022 |
-| Placed instances with spares | about 85,000 | 115,139 at BANKS = 6 (121,718 on layout_016, 132,057 before clock gating), **over** | e904faf, layout_018 |
-| Placed setup at SS before the tree | about -42 ps | -59.9 ps on layout_018 (density 0.62), -51.3 ps without the moved `reserve_room`; mean -153.2 ps over seven densities (-143.4 ps without it), against -126.9 ps for layout_016; **over** | e904faf, layout_017 (same placement) |
-| Synthesized cells | at most 1.5 x 170,000 | 88,916 (sign-off's count) | e904faf, full022 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | e904faf, layout_018 |
-| SLVT share of cells | at most 32% | 8.7% | e904faf, layout_018 |
-| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 62.6% at the first placement | e904faf, layout_018 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.15% final, 21.2 um, 82 clusters | e904faf, layout_018 |
-| Router and DRC violations | 0 | 0 and 0 | e904faf, full022 |
-| Revision B, at most 30 gates a change | metal only | 2 and 3 gates, 3 spare cells, 0 cells added, moved or resized | e904faf, revb_007 |
-| Revision B's GDS against A's | metal and vias only | 224 shapes removed, 295 added, all metal or via | e904faf, revb_007 |
-| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | e904faf, revb_007 |
-| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +13.1 ps func at SS, hold +13.2 ps, frozen 7 of 7 | e904faf, revb_full007 |
+| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | e074420, full023 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +15.7 ps func, +320.2 ps shift | e074420, full023 |
+| Hold at SS, TT and FF | WNS >= 0 | +13.4 ps (FF), +29.4 ps at SS | e074420, full023 |
+| Clock slew at TT | 60 ps | 49.3 ps | e074420, full023 |
+| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 22.9 ps | e074420, full023 |
+| Port spread on the routed layout, own check | 30 ps | 22.2 ps slow, 12.9 ps fast | e074420, layout_019 |
+| Static IR drop per rail | at most 3% | 2.27% at the bump points | e074420, full023 |
+| Power, workload at TT | (figure) | 140.9 mW (layout_018: 140.2 mW) | e074420, full023 |
+| Command IUs while scans run | one every 8 cycles | 7.95 cycles | e074420, full023 |
+| Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.73 cycles (9.04 with 4-entry key write queues) | e074420, `make keyqueue`; 8827e5a for 9.04 |
+| Response IUs while scans run | one every 8 cycles | 7.74 cycles | e074420, full023 |
+| Completion to response write | at most 7 cycles | 6 cycles | e074420, full023 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | e074420, full023 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | e074420, full023 |
+| Mutants caught | at least 85% | 96.7%, control 100%; the survivor is the one that the room reset proof covers | e074420, full023; `make prove-room` |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.6% | e074420, full023 |
+| Placed instances with spares | about 85,000 | 115,549 at BANKS = 6 (115,139 on layout_018, 132,057 before clock gating), **over** | e074420, layout_019 |
+| Placed setup at SS before the tree | about -42 ps | -53.4 ps, TNS -349 ps, on layout_019 (density 0.62); mean -76.1 ps over seven densities, against -153.2 ps for layout_018's RTL; **over** | e074420, layout_019 and placed_sums |
+| Synthesized cells | at most 1.5 x 170,000 | 89,143 (sign-off's count) | e074420, full023 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | e074420, layout_019 |
+| SLVT share of cells | at most 32% | 5.2% | e074420, layout_019 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 62.5% at the first placement | e074420, layout_019 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.17% final, 20.7 um, 85 clusters | e074420, layout_019 |
+| Router and DRC violations | 0 | 0 and 0 | e074420, full023 |
+| Revision B, at most 30 gates a change | metal only | 2 and 4 gates, 3 spare cells, 0 cells added, moved or resized | e074420, revb_008 |
+| Revision B's GDS against A's | metal and vias only | 362 shapes removed, 378 added, all metal or via | e074420, revb_008 |
+| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | e074420, revb_008 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +15.7 ps func at SS, hold +13.4 ps, frozen 7 of 7 | e074420, revb_full008 |
 
 ## Open items
 
