@@ -55,9 +55,27 @@ Pass-through out       clk          375 ps
 Scan                   both         4 ns of the 10 ns shift period
 ====================== ============ ==========================================
 
-Every timed input and output is registered at the pin, so each port path
-inside the block is one wire and one flop. The resets are asynchronous inputs
-and are synchronised inside the block.
+Every timed input and output is registered at the pin, and each port path
+inside the block is one wire and one flop, except for the inputs below. The
+resets are asynchronous inputs and are synchronised inside the block.
+
+The inputs that also drive logic ahead of their registers are listed below.
+
+======================================= ======================================
+Input                                   Also drives
+======================================= ======================================
+``axi_arready``, ``axi_awready``,       Request and data handshakes of the
+``axi_wready``                          fetch and the poster
+``ftl_desc_ready``                      Descriptor link and holding registers
+``sb_irq_ready``                        Read side of the interrupt FIFO
+``ftl_cpl_valid``                       ``ftl_cpl_ready`` and the poster's
+                                        staging read port
+``ftl_cpl_data[3:0]``                   ``ftl_cpl_ready``, by packet type
+``axi_rvalid``, ``axi_bvalid``          Load enables of the read data and
+                                        write response registers
+``pt_in_control[0]``                    Clock gate of the first pass-through
+                                        stage
+======================================= ======================================
 
 4. Power
 ========

@@ -89,6 +89,7 @@ address is accepted.
 The sideband carries doorbells from the PCIe core and interrupts to it, in the
 ``pcie_clk`` domain. A transfer takes place on a rising edge of ``pcie_clk``
 where valid and ready are both high.
+A valid, once raised, holds with its data until the transfer.
 
 ============== ===== ====== ===================================================
 Port           Dir   Width  Description
@@ -109,7 +110,8 @@ supersedes an earlier one. The index must be below the ring size.
 2.4 FTL links
 -------------
 
-Both FTL links are valid/ready links in the ``clk`` domain.
+Both FTL links are valid/ready links in the ``clk`` domain. A valid, once
+raised, holds with its data until the transfer.
 
 =============== ===== ====== ==================================================
 Port            Dir   Width  Description
@@ -144,6 +146,8 @@ pt_out_control  out   16     Control, two cycles later
 ``pt_out_data`` and ``pt_out_enable`` equal the inputs of two cycles before
 when that cycle's valid bit was set, and hold their value otherwise. The
 control stages are cleared by the fabric reset.
+``pt_out_data`` and ``pt_out_enable`` are undefined after a fabric reset until
+the first cycle with ``pt_out_control[0]`` set.
 
 3. Formats
 ==========
@@ -179,6 +183,8 @@ Bytes   Bits  Field
 40-43   32    SGL descriptor length
 ======= ===== ==================================================================
 
+Bytes not listed are ignored.
+
 The fields of the TMF IU are listed below. The function codes are those of
 SAM: ABORT TASK 0x01, ABORT TASK SET 0x02, CLEAR TASK SET 0x04 and LUN RESET
 0x08. Any other code is treated as CLEAR TASK SET and is reported as 0x04
@@ -190,17 +196,23 @@ Bytes   Bits  Field
 0       8     IU type, 0x13
 2-3     16    IU length, 28
 4-5     16    Request ID of the TMF
-6       5     LUN index
+6       5     LUN index (bits 4:0; bits 7:5 are ignored)
 7       8     Function
 8-9     16    Request ID of the task to abort (ABORT TASK only)
 ======= ===== ==================================================================
+
+Bytes not listed are ignored.
 
 3.2 Response IUs
 ----------------
 
 Every response IU is 64 bytes long and takes ceil(64 / element size) elements
-of its OQ, or one element when elements are 64 bytes or larger (the rest of
-such an element is not written). The command response is listed below.
+of its OQ, or one element when elements are 64 bytes or larger. Only the 64
+bytes of the IU are written, and the rest of its elements (bytes 64 to 95 on
+48-byte elements) is not written.
+
+The command response is listed below. Bytes not listed, and flag bits 7:2,
+are zero.
 
 ======= ===== ==================================================================
 Bytes   Bits  Field
@@ -249,7 +261,7 @@ Abort      2      [8:4]        TMF table entry
 start             [23:16]      Function
                   [28:24]      LUN index
                   [34:29]      Queue
-                  [50:35]      Request ID to abort (ABORT TASK)
+                  [50:35]      Request ID to abort (ABORT TASK, zero otherwise)
 Abort      3      [8:4]        TMF table entry
 end               [23:16]      Function
                   [43:32]      Count of marked tasks not yet completed
@@ -306,6 +318,7 @@ Address      Name            Access Description
 
 RO registers ignore writes. RC registers are read-only counters that a write
 of any value clears. Reads of unmapped addresses return zero.
+Bits not listed must be written as zero and read as zero.
 
 4.1 Queue context
 -----------------
@@ -326,7 +339,8 @@ Bits         Width Queues    Field
 [175:160]    16    OQ        Coalescing time-out in cycles of clk (0: none)
 [176]        1     OQ        Interrupt enable
 [251:192]    60    OQ        Element address at PI in 16-byte units, kept by
-                             the engine; writes are ignored
+                             the engine and set from the base by each write
+                             of word 2; writes are ignored
 ============ ===== ========= ===================================================
 
 The write-back is a 4-byte write of the index, zero-extended to 32 bits.
@@ -424,6 +438,11 @@ CLEAR TASK SET        Same LUN, any queue
 LUN RESET             Same LUN, any queue
 ===================== =========================================================
 
+With the descriptor link free, a matching task in slot s is marked if the
+first beat of its completion is taken s + 2 or more cycles after the
+abort-start descriptor is first valid, and completes unmarked if it is taken
+earlier.
+
 The scan ends with an abort-end descriptor that carries the number of marked
 tasks not yet completed. The FTL must return the completions of the tasks
 that it drops for an abort only after that TMF's abort-end descriptor. Other
@@ -434,7 +453,10 @@ ended and every marked task has completed, the TMF response is written with
 two counts: marked tasks completed without and with the data-committed flag.
 Under revision B the second count is of marked tasks that completed with
 their own status because the flag was set.
-The next TMF then starts. A task completes at the first beat of its
+A marked task whose body is uncorrectable is counted by its data-committed
+flag.
+The next TMF can then start, also before the response is written.
+A task completes at the first beat of its
 completion packet, so the TMF response may be written before the sense beats
 of a marked task's completion have arrived. It may also be written before
 the FTL has taken the abort-end descriptor.
@@ -482,6 +504,15 @@ a cycle, so a time-out interrupt is raised up to 66 cycles after the time-out
 ends. The count and time restart when
 the interrupt is accepted by the crossing.
 
+A write of word 2 does not withdraw an interrupt of the queue that the
+crossing has accepted. One that still waits in the poster may be dropped.
+
+Without a time-out, the coalescing count must not exceed
+floor((size - 1) / n(q)) under revision A, or floor((size - 3) / n(q)) under
+revision B, where size is the ring size of the OQ. An OQ that the host
+empties only on an interrupt otherwise never reaches the count, and its queue
+pair stops.
+
 5.6 Configuration
 -----------------
 
@@ -490,17 +521,29 @@ are executed in order with the completions. A read returns one read-back
 descriptor with the read tag. A configuration write to a queue context takes
 effect for fetches and responses that start after it. Operations already
 under way on that queue finish with the old context. The host must disable a
-queue (word 2) before changing its base, size or element size.
+queue (word 2) before changing its base, write-back address, size or element
+size. After a write of word 2, a doorbell of the queue must wait for the
+read-back of a read of the queue's context sent after the write, because an
+earlier doorbell can be lost.
 
 5.7 Errors
 ----------
 
 SEC-DED protects the key and body words. A single-bit error is corrected and
-counted. A scan counts key errors only of slots that are eligible. A double-bit error is counted as uncorrectable. An uncorrectable key
+counted. A scan counts key errors only of slots that are eligible. The
+stored key word is not rewritten, and every scan that reads an eligible slot
+counts its error again. A double-bit error is counted as uncorrectable. An uncorrectable key
 is treated as matching every scan, so its task is marked. An uncorrectable
-body ends its task without a response. A completion for a free tag is
-dropped and counted. An AXI read error drops the IU being fetched, counts it
-and consumes its elements. An AXI write error is counted.
+body ends its task without a response.
+
+A completion whose tag names no outstanding task, also one whose bank is
+BANKS (6) or more, is a completion for a free tag. It is dropped and counted,
+and its body word is not checked.
+
+An AXI read error on any beat of a fetch, also on a beat that holds only
+bytes past the IU, drops the IU being fetched, counts it and consumes its
+elements. Such an IU counts as a read error only, whatever its type byte. An
+AXI write error is counted.
 
 6. Ordering where requests meet
 ===============================
@@ -562,11 +605,17 @@ A fabric reset alone returns all state of the engine to its reset values,
 drops every queue context enable, empties the task and TMF tables and both
 crossing FIFOs, and holds ``sb_db_ready``, ``ftl_cpl_ready``,
 ``axi_rready`` and ``axi_bready`` low until the logic behind them is out of
-reset. A PCIe reset alone empties both crossing FIFOs and holds
+reset. Every register other than ID and the queue contexts is zero after
+it, and each queue context keeps its words apart from the enable bit.
+
+A PCIe reset alone empties both crossing FIFOs and holds
 ``sb_db_ready`` low; doorbells not yet taken are lost and are recovered by
 the next doorbell of the queue, and interrupts not yet accepted by the
-crossing wait in the poster. The rest of the engine keeps running. No output
-valid is asserted during a reset of its domain.
+crossing wait in the poster. The rest of the engine keeps running.
+
+Every output valid and ready of a domain is low from the fourth rising edge
+of its clock after its reset pin falls, for as long as the reset lasts. The
+sideband outputs follow ``rst_n`` in the same way.
 
 9. Operating rules and limits
 =============================
@@ -590,18 +639,22 @@ Earliest completion of a command             8 cycles after the handshake of
 Completion intake                            At most one task completion every
                                              2 cycles, one every 4 with sense
                                              data
-Context writes to word 2 of a queue          Only when the queue is idle: no
-                                             IU in the IQ, no response owed
+Context writes to word 2 of a queue          Only when the queue is idle,
+                                             which for an IQ means no IU in
+                                             the IQ and for an OQ no response
+                                             owed
 IU shorter than its type needs               Consumed as read, dropped and
                                              counted as a read error
 IU with a read error                         CI advances by the elements of
-                                             the type byte as received
+                                             the type byte as received, at
+                                             most the elements available
 Fabric reset                                 Must also reset the DMA bridge's
                                              AXI port and the FTL's link
                                              state
 TMF with a read error                        Dropped, its queue is not held
 Uncorrectable body word                      Its OQ keeps n elements of room
-                                             reserved until word 2 is written
+                                             reserved until the OQ's word 2
+                                             is written
 Disabled OQ                                  Has no room; its IQ is not
                                              fetched and waiting responses
                                              stay staged

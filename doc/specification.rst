@@ -468,8 +468,13 @@ wire and setup. An SRAM read leaves about 460 ps after the macro's derated
 clock-to-output of 240 ps (218 ps plus the 10% derate of the typical-only
 view), so every read is registered beside its macro before any logic.
 
-The port budgets leave the time below to the block's own port paths, each of
-which is one wire and one flop.
+The port budgets leave the time below to the block's own port paths. Each
+path is one wire and one flop, except for a few inputs. The ready inputs
+``axi_arready``, ``axi_awready``, ``axi_wready``, ``ftl_desc_ready`` and
+``sb_irq_ready``, and ``ftl_cpl_valid`` with the packet type
+``ftl_cpl_data[3:0]``, also feed handshake logic. ``axi_rvalid`` and
+``axi_bvalid`` also load their data registers, and ``pt_in_control[0]`` also
+enables the clock gate of the first pass-through stage.
 
 =================== ========= ============== ================================
 Interface           Period    Outside budget Inside the block
