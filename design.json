@@ -80,7 +80,7 @@
       "+test=reset",
       "+test=fullbanks",
       "+test=errors",
-      "+test=cases",
+      "+test=cases,defects +verilator+rand+reset+2",
       "+test=random +seed=7"
     ]
   },

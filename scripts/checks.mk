@@ -96,24 +96,41 @@ clock-tree-negative: $(CLOCK_DEF)
 # Key write queues under back-to-back scans
 # ----------------------------------------------------------------------------
 
-KEYQUEUE_BUILD  = build/keyqueue
-KEYQUEUE_BENCH  = $(KEYQUEUE_BUILD)/obj/pqi_tb
-KEYQUEUE_LOG    = $(KEYQUEUE_BUILD)/keyqueue.log
-KEYQUEUE_LIMIT ?= 8.0
-KEYQUEUE_FILES  = $(shell cat rtl/files.f) $(sort $(wildcard rtl/models/*.sv)) $(shell cat tb/bench.f)
+KEYQUEUE_BUILD    = build/keyqueue
+KEYQUEUE_BENCH    = $(KEYQUEUE_BUILD)/obj/pqi_tb
+KEYQUEUE_BENCH_14 = $(KEYQUEUE_BUILD)/obj_banks14/pqi_tb
+KEYQUEUE_LIMIT   ?= 8.0
+KEYQUEUE_FILES    = $(shell cat rtl/files.f) $(sort $(wildcard rtl/models/*.sv)) $(shell cat tb/bench.f)
 
 .PHONY: keyqueue
 
-$(KEYQUEUE_BENCH): $(KEYQUEUE_FILES)
-	mkdir -p $(KEYQUEUE_BUILD)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module pqi_tb \
-	  --Mdir $(KEYQUEUE_BUILD)/obj -o pqi_tb $(KEYQUEUE_FILES) > $(KEYQUEUE_BUILD)/build.log 2>&1
+# $(call keyqueue_build,folder,options)
+keyqueue_build = mkdir -p $(KEYQUEUE_BUILD); \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module pqi_tb $(2) \
+	  --Mdir $(KEYQUEUE_BUILD)/$(1) -o pqi_tb $(KEYQUEUE_FILES) > $(KEYQUEUE_BUILD)/$(1).log 2>&1
 
+$(KEYQUEUE_BENCH): $(KEYQUEUE_FILES)
+	$(call keyqueue_build,obj,)
+
+$(KEYQUEUE_BENCH_14): $(KEYQUEUE_FILES)
+	$(call keyqueue_build,obj_banks14,+define+BENCH_BANKS=14)
+
+# $(call keyqueue_run,bench,name,plusargs)
 # Lines that start with "- " are the simulator's own
-keyqueue: $(KEYQUEUE_BENCH)
-	$(KEYQUEUE_BENCH) +test=keyqueue +keyqueue_limit=$(KEYQUEUE_LIMIT) +period_ns=0.833 > $(KEYQUEUE_LOG) 2>&1; \
-	status=$$?; \
-	grep -E '^(FIGURE keyqueue_|note: keyqueue)' $(KEYQUEUE_LOG); \
-	verdict=$$(grep -v '^- ' $(KEYQUEUE_LOG) | tail -n 1); \
-	echo "keyqueue: $$verdict"; \
-	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+keyqueue_run = $(1) +test=keyqueue $(3) +keyqueue_limit=$(KEYQUEUE_LIMIT) +period_ns=0.833 \
+	  > $(KEYQUEUE_BUILD)/$(2).log 2>&1; \
+	code=$$?; \
+	grep -E '^(FIGURE keyqueue_|note: keyqueue)' $(KEYQUEUE_BUILD)/$(2).log; \
+	verdict=$$(grep -v '^- ' $(KEYQUEUE_BUILD)/$(2).log | tail -n 1); \
+	echo "keyqueue $(2): $$verdict"; \
+	if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then status=1; fi
+
+# Nearly full banks at BANKS = 6, then every free slot in bank 0 at read
+# latencies of 100 and 40 cycles, and at BANKS = 14
+keyqueue: $(KEYQUEUE_BENCH) $(KEYQUEUE_BENCH_14)
+	status=0; \
+	$(call keyqueue_run,$(KEYQUEUE_BENCH),keyqueue,); \
+	$(call keyqueue_run,$(KEYQUEUE_BENCH),bank0_latency100,+keyqueue_bank0 +keyqueue_latency=100); \
+	$(call keyqueue_run,$(KEYQUEUE_BENCH),bank0_latency40,+keyqueue_bank0 +keyqueue_latency=40); \
+	$(call keyqueue_run,$(KEYQUEUE_BENCH_14),banks14_bank0_latency100,+keyqueue_bank0 +keyqueue_latency=100); \
+	exit $$status

@@ -22,6 +22,7 @@ module ftl_model
   int         beat_total;
   int         beat_index;
   bit         sending;
+  bit         sending_config;
   int         sending_task = -1;
   bit         desc_fresh = 1;
   longint     desc_first;
@@ -34,9 +35,11 @@ module ftl_model
   function automatic void next_packet();
     int  due;
     bit  config_ready;
-    config_ready = cfg_queue.size() > 0;
+    config_ready = cfg_queue.size() > 0 &&
+                   (cfg_behind < 0 || (cfg_armed && cycle + 1 >= cpl_end_cycle + longint'(cfg_behind)));
     due = ftl_due();
     sending = 0;
+    sending_config = 0;
     if (free_tag_queue.size() > 0) begin
       int tag;
       bit with_sense;
@@ -53,7 +56,7 @@ module ftl_model
       beat_total = with_sense ? 3 : 1;
       sending_task = -1;
       sending = 1;
-    end else if (config_ready && (due < 0 || chance(cfg_first_pct))) begin
+    end else if (config_ready && (due < 0 || cfg_behind >= 0 || chance(cfg_first_pct))) begin
       config_t c;
       c = cfg_queue.pop_front();
       beats[0] = '0;
@@ -65,6 +68,7 @@ module ftl_model
         beats[0][35:20] = 16'(c.tag);
       beat_total = 1;
       sending_task = -1;
+      sending_config = 1;
       sending = 1;
     end else if (due >= 0) begin
       int s;
@@ -89,6 +93,13 @@ module ftl_model
   endfunction
 
   function automatic void packet_done();
+    if (sending_config) begin
+      cfg_gap_seen = int'(cycle - cpl_end_cycle);
+      cfg_armed = 0;
+    end else begin
+      cpl_end_cycle = cycle;
+      cfg_armed = 1;
+    end
     if (sending_task >= 0) begin
       foreach (ftl_held[i])
         if (ftl_held[i] == sending_task) begin

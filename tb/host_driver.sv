@@ -75,6 +75,8 @@ module host_driver
       // Interrupt
       if (irq_pending && (sb_irq_valid !== 1'b1 || sb_irq_vector != irq_payload))
         fail("interrupt valid or vector changed before the handshake");
+      if (sb_irq_valid === 1'b1 && !irq_pending)
+        on_irq_raised(int'(sb_irq_vector));
       if (sb_irq_valid === 1'b1 && sb_irq_ready) begin
         on_irq(int'(sb_irq_vector));
         irq_pending = 0;

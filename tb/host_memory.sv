@@ -56,6 +56,10 @@ module host_memory
   burst_t write_bursts [$];
   beat_t  write_beats  [$];
   longint write_due    [$];
+  bit [63:0] write_wb_address [$];   // write-back of each answered burst, 0 for none
+  bit [31:0] write_wb_value   [$];
+  bit [63:0] burst_wb_address;
+  bit [31:0] burst_wb_value;
   int     read_beat;
   int     write_beat;
   int     ready_cycles;
@@ -148,8 +152,11 @@ module host_memory
         fail($sformatf("write at %h beside every write-back address", w));
       else if (word_strobes[w] != 4'hF)
         fail($sformatf("write-back at %h with byte strobes %b", w, word_strobes[w][3:0]));
-      else
+      else begin
         on_write_back(w, word_values[w]);
+        burst_wb_address = w;
+        burst_wb_value   = word_values[w];
+      end
     end
   endfunction
 
@@ -166,6 +173,9 @@ module host_memory
         void'(write_bursts.pop_front());
         write_beat = 0;
         write_due.push_back(cycle + longint'(urange(blat_min, blat_max)));
+        write_wb_address.push_back(burst_wb_address);
+        write_wb_value.push_back(burst_wb_value);
+        burst_wb_address = 0;
       end
     end
   endfunction
@@ -175,6 +185,9 @@ module host_memory
     write_bursts.delete();
     write_beats.delete();
     write_due.delete();
+    write_wb_address.delete();
+    write_wb_value.delete();
+    burst_wb_address = 0;
     read_beat = 0;
     write_beat = 0;
     ar_pending = 0;
@@ -314,8 +327,15 @@ module host_memory
       drain_writes();
 
       // Write response
-      if (axi_bvalid && axi_bready === 1'b1)
+      if (axi_bvalid && axi_bready === 1'b1) begin
+        bit [63:0] wb_address;
+        bit [31:0] wb_value;
         void'(write_due.pop_front());
+        wb_address = write_wb_address.pop_front();
+        wb_value   = write_wb_value.pop_front();
+        if (wb_address != 0)
+          on_write_response(wb_address, wb_value);
+      end
       if (!axi_bvalid || axi_bready === 1'b1) begin
         if (write_due.size() > 0 && write_due[0] <= cycle) begin
           axi_bvalid <= 1'b1;
@@ -330,7 +350,7 @@ module host_memory
 
       axi_arready <= chance(arready_pct);
       axi_awready <= chance(awready_pct);
-      axi_wready  <= chance(wready_pct);
+      axi_wready  <= chance(wready_pct) && cycle >= wready_low_until;
     end
   end
 

@@ -105,7 +105,11 @@ module pqi_tb;
   // Engine
   // ==========================================================================
 
+`ifdef BENCH_BANKS
+  pqi_engine #(.BANKS(BANKS_DEFAULT)) dut (
+`else
   pqi_engine dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .pcie_clk       (pcie_clk),

@@ -12,8 +12,13 @@ package pqi_tb_pkg;
   // Sizes and codes
   // ==========================================================================
 
-  // The bench leaves BANKS at the engine's default
+  // The bench leaves BANKS at the engine's default. The key write queue
+  // check also builds it with +define+BENCH_BANKS=14.
+`ifdef BENCH_BANKS
+  localparam int     BANKS_DEFAULT = `BENCH_BANKS;
+`else
   localparam int     BANKS_DEFAULT = 6;
+`endif
   localparam int     TASK_SLOTS    = BANKS_DEFAULT * 256;
   localparam int     MAX_IU        = 24576;
   localparam int     NQ            = 64;
@@ -98,6 +103,7 @@ package pqi_tb_pkg;
   int  blat_max      = 16;
   int  inject_rresp;            // bursts left to answer with SLVERR
   int  inject_bresp;            // write responses left to answer with SLVERR
+  longint wready_low_until = 0; // axi_wready held low before this cycle
 
   // FTL
   int  desc_ready_pct = 85;
@@ -113,7 +119,15 @@ package pqi_tb_pkg;
   int  committed_pct  = 30;
   int  bad_status_pct = 15;
   bit  ftl_hold;                // keep every new task until released
+  bit  ftl_in_order;            // complete tasks in descriptor order
+  longint ftl_last_due;
   int  cfg_first_pct  = 60;
+  // When set, a configuration packet waits for a completion packet and is
+  // taken exactly this many cycles after that completion's last beat
+  int  cfg_behind     = -1;
+  bit  cfg_armed;               // a completion has ended since the last packet
+  longint cpl_end_cycle;        // last beat of the latest completion packet
+  int  cfg_gap_seen   = -1;     // cycles from that beat to the configuration packet
 
   // Host
   int  irq_ready_pct  = 70;
@@ -537,9 +551,26 @@ package pqi_tb_pkg;
   longint fabric_reset_cycle = -100;
   longint irq_last [NQ];
   int     irq_since [NQ];
+  longint irq_raised [NQ];      // first cycle of the latest interrupt at the sideband
+
+  // PI write-backs that the bridge has answered on the B channel
+  int     oq_pi_acked  [NQ];
+  int     oq_acked     [NQ];    // responses covered by those write-backs
+  longint oq_ack_cycle [NQ];
+  longint oq_reset_cycle [NQ];
 
   function automatic void on_irq(int vector);
     bench_model::on_irq(vector);
+  endfunction
+
+  // Every interrupt needs a response of its own whose PI write-back has
+  // had its write response, because the count restarts at each interrupt
+  function automatic void on_irq_raised(int vector);
+    bench_model::on_irq_raised(vector);
+  endfunction
+
+  function automatic void on_write_response(bit [63:0] address, bit [31:0] value);
+    bench_model::on_write_response(address, value);
   endfunction
 
   // ==========================================================================
@@ -994,7 +1025,16 @@ package pqi_tb_pkg;
       ius[s].cpl_committed = chance(committed_pct);
       ius[s].cpl_sense     = chance(sense_pct);
       ius[s].sense         = ius[s].cpl_sense ? {rand64(), rand64(), rand64(), rand64()} : '0;
-      set_due(s, ftl_hold ? NEVER : cycle + longint'(urange(cpl_delay_min, cpl_delay_max)));
+      if (ftl_hold) begin
+        set_due(s, NEVER);
+      end else begin
+        longint due;
+        due = cycle + longint'(urange(cpl_delay_min, cpl_delay_max));
+        if (ftl_in_order && due < ftl_last_due)
+          due = ftl_last_due;
+        ftl_last_due = due;
+        set_due(s, due);
+      end
       ftl_held.push_back(s);
     endfunction
 
@@ -1454,6 +1494,31 @@ package pqi_tb_pkg;
       irq_last[vector] = cycle;
     endfunction
 
+    static function void on_irq_raised(int vector);
+      irq_raised[vector] = cycle;
+      // an interrupt taken by the crossing before a word-2 write still leaves it
+      if (!irq_check || fabric_reset || cycle <= fabric_reset_cycle + 12 ||
+          cycle <= oq_reset_cycle[vector] + 64)
+        return;
+      if (oq_irqs[vector] + 1 > oq_acked[vector])
+        fail($sformatf("OQ %0d: interrupt %0d raised with %0d responses acknowledged on the B channel (PI %0d written, %0d acknowledged)",
+                       vector, oq_irqs[vector] + 1, oq_acked[vector], oq_pi[vector], oq_pi_acked[vector]));
+    endfunction
+
+    static function void on_write_response(bit [63:0] address, bit [31:0] value);
+      int q;
+      int distance;
+      if (!wb_owner.exists(address) || wb_owner[address] < 100)
+        return;
+      q = wb_owner[address] - 100;
+      if (!oq[q].enabled || value[31:12] != 0 || int'(value) >= oq[q].size)
+        return;
+      distance = (int'(value) - oq_pi_acked[q] + oq[q].size) % oq[q].size;
+      oq_acked[q] += distance / responses_elements(q);
+      oq_pi_acked[q] = int'(value);
+      oq_ack_cycle[q] = cycle;
+    endfunction
+
     static function void model_fabric_reset();
       fabric_reset_cycle = cycle;
       for (int s = 0; s < iu_count; s++)
@@ -1479,6 +1544,8 @@ package pqi_tb_pkg;
         oq_pi[q] = 0;
         oq_unread[q] = 0;
         owed[q] = 0;
+        oq_pi_acked[q] = 0;
+        oq_acked[q] = 0;
       end
       for (int e = 0; e < 32; e++)
         entry_owner[e] = -1;
@@ -1496,6 +1563,9 @@ package pqi_tb_pkg;
         oq_unread[q] = 0;
         oq_count[q] = 0;
         oq_irqs[q] = 0;
+        oq_pi_acked[q] = 0;
+        oq_acked[q] = 0;
+        oq_reset_cycle[q] = cycle;
       end else begin
         iq_pi[q] = 0;
         iq_ci[q] = 0;

@@ -351,14 +351,18 @@ module test_program
   // Ending
   // ==========================================================================
 
-  task automatic finish_test();
+  task automatic drain(string where);
     traffic_on = 0;
     tmf_keep = 0;
     ftl_hold = 0;
     ftl_release_all(100);
     for (int q = 0; q < NQ; q++)
       oq_stall[q] = 0;
-    wait_idle(60000, "end of test");
+    wait_idle(60000, where);
+  endtask
+
+  task automatic finish_test();
+    drain("end of test");
     final_check();
     wait_cycles(600);
     check_interrupts();
@@ -376,55 +380,115 @@ module test_program
   // Tests
   // ==========================================================================
 
-  // Sustained traffic: one command every 8 cycles across 32 queues while
-  // TMF scans run back to back
-  task automatic test_workload();
-    real command_interval;
-    real response_interval;
-    desc_ready_pct = 95;
-    arready_pct = 90;
-    awready_pct = 90;
-    wready_pct = 90;
-    rlat_min = 4;
-    rlat_max = 16;
-    blat_min = 2;
-    blat_max = 10;
-    cpl_delay_min = 40;
-    cpl_delay_max = 400;
-    drop_pct = 80;
-    drop_delay_max = 30;
-    consume_pct = 50;
-    for (int q = 0; q < 32; q++)
-      setup_pair(q, 64, 64, 0, 128, 64, 0, 8, 600, 1);
-    cfg_sync();
-    for (int q = 0; q < 32; q++)
-      traffic_queues.push_back(q);
-    for (int i = 0; i < 24; i++) begin
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  localparam int WORKLOAD_COMMAND_QUEUES = 16;
+  localparam int WORKLOAD_TMF_QUEUES     = 3;
+  localparam int WORKLOAD_TMFS_OPEN      = 4;
+  localparam int WORKLOAD_QUEUED         = 4;
+  localparam int WORKLOAD_BATCH          = 8;
+  localparam int WORKLOAD_LUN            = 31;
+  localparam int WORKLOAD_WARM_UP        = 4000;
+  localparam int WORKLOAD_WINDOW         = 20000;
+
+  int workload_queues [$];
+  int workload_tmf_queues [$];
+  int workload_tmfs;
+
+  // Rings kept fed, and ABORT TASK TMFs on LUN 31, which no command uses
+  function automatic void workload_feed();
+    foreach (workload_queues[i]) begin
       int q;
-      q = urange(0, 31);
-      if (submit_command(q, urange(0, 31)) >= 0)
+      int added;
+      q = workload_queues[i];
+      if (iq_expect[q].size() >= WORKLOAD_QUEUED)
+        continue;
+      added = 0;
+      while (added < WORKLOAD_BATCH && submit_command(q, urange(0, WORKLOAD_LUN - 1)) >= 0)
+        added++;
+      if (added > 0)
         ring_iq(q);
     end
-    traffic_period = 8;
-    tmf_keep = 2;
-    traffic_on = 1;
-    wait_cycles(3000);
+    if (tmfs_in_flight() < WORKLOAD_TMFS_OPEN) begin
+      int q;
+      int t;
+      q = workload_tmf_queues[workload_tmfs % WORKLOAD_TMF_QUEUES];
+      t = submit_tmf(q, WORKLOAD_LUN, TMF_ABORT_TASK, int'(rand32() % 65536));
+      if (t >= 0) begin
+        open_tmfs.push_back(t);
+        ring_iq(q);
+        workload_tmfs++;
+      end
+    end
+  endfunction
+
+  // Queues drawn from the seed
+  task automatic draw_workload_queues(int oq_size);
+    while (workload_queues.size() + workload_tmf_queues.size() < WORKLOAD_COMMAND_QUEUES + WORKLOAD_TMF_QUEUES) begin
+      int q;
+      bit taken;
+      q = urange(0, NQ - 1);
+      taken = 0;
+      foreach (workload_queues[i])
+        taken |= workload_queues[i] == q;
+      foreach (workload_tmf_queues[i])
+        taken |= workload_tmf_queues[i] == q;
+      if (taken)
+        continue;
+      if (workload_queues.size() < WORKLOAD_COMMAND_QUEUES)
+        workload_queues.push_back(q);
+      else
+        workload_tmf_queues.push_back(q);
+      setup_pair(q, 64, 64, 0, oq_size, 64, 0, 8, 600, 1);
+    end
+    cfg_sync();
+  endtask
+
+  // Throughput with scans back to back, at a read latency of 100 cycles
+  task automatic test_workload();
+    longint window_start;
+    int     scans;
+    real    command_interval;
+    real    response_interval;
+    quiet_bus();
+    rlat_min = 100;
+    rlat_max = 100;
+    cpl_delay_min = 8;
+    cpl_delay_max = 30;
+    sense_pct = 0;
+    ftl_in_order = 1;
+    draw_workload_queues(64);
+
+    repeat (WORKLOAD_WARM_UP) begin
+      @(posedge clk);
+      workload_feed();
+    end
+
+    // Measured window
+    command_times.delete();
+    response_times.delete();
+    window_start = cycle;
+    scans = scan_count;
     measuring = 1;
-    wait_cycles(12000);
+    repeat (WORKLOAD_WINDOW) begin
+      @(posedge clk);
+      workload_feed();
+    end
     measuring = 0;
-    traffic_on = 0;
-    tmf_keep = 0;
-    if (command_times.size() < 100 || response_times.size() < 100) begin
+    scans = scan_count - scans;
+    if (command_times.size() == 0 || response_times.size() == 0) begin
       fail($sformatf("workload: %0d commands and %0d responses in the window",
                      command_times.size(), response_times.size()));
     end else begin
-      command_interval  = real'(command_times[$] - command_times[0]) / real'(command_times.size() - 1);
-      response_interval = real'(response_times[$] - response_times[0]) / real'(response_times.size() - 1);
+      command_interval  = real'(cycle - window_start) / real'(command_times.size());
+      response_interval = real'(cycle - window_start) / real'(response_times.size());
       $display("FIGURE command_interval_cycles %0.2f", command_interval);
       $display("FIGURE response_interval_cycles %0.2f", response_interval);
-      $display("note: %0d scans, %0d commands and %0d responses measured", scan_count,
-               command_times.size(), response_times.size());
     end
+    $display("note: workload: %0d cycles, %0d scans, %0d commands and %0d responses measured",
+             cycle - window_start, scans, command_times.size(), response_times.size());
   endtask
 
   // No contention: completion to response write, and TMF parse to scan end
@@ -1729,6 +1793,266 @@ module test_program
   endtask
 
   // ==========================================================================
+  // Engine defects
+  // ==========================================================================
+
+  task automatic wait_completed(int s, int limit);
+    int waited;
+    waited = 0;
+    while (ius[s].cpl_cycle == NEVER && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_interrupts(int q, int count, int limit);
+    int waited;
+    waited = 0;
+    while (oq_irqs[q] < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Held command of pair q, fetched and with its CI written back
+  task automatic held_command(int q, string name, output int s);
+    ftl_hold = 1;
+    s = submit_command(q, 1);
+    ring_iq(q);
+    wait_state(s, ST_FETCHED, 2000, name);
+    wait_cycles(blat_max + 40);
+    ftl_hold = 0;
+  endtask
+
+  // D1: one response, coalescing count 1 and no time-out
+  task automatic defect_irq_order(int q, bit hold_wready, string name);
+    int     s;
+    int     taken;
+    longint acked;
+    held_command(q, name, s);
+    taken = oq_irqs[q];
+    acked = oq_ack_cycle[q];
+    if (hold_wready)
+      wready_low_until = NEVER;
+    set_due(s, cycle);
+    wait_completed(s, 500);
+    if (hold_wready)
+      wready_low_until = ius[s].cpl_cycle + 301;
+    wait_interrupts(q, taken + 1, 3000);
+    wait_cycles(100);
+    if (oq_irqs[q] != taken + 1)
+      fail($sformatf("%s: OQ %0d took %0d interrupts for one response", name, q, oq_irqs[q] - taken));
+    else if (oq_ack_cycle[q] == acked || irq_raised[q] <= oq_ack_cycle[q])
+      fail($sformatf("%s: interrupt of OQ %0d at cycle %0d (%0d after the completion), PI write-back answered at cycle %0d",
+                     name, q, irq_raised[q], irq_raised[q] - ius[s].cpl_cycle, oq_ack_cycle[q]));
+    wait_pair_idle(q, 3000, name);
+  endtask
+
+  // D3: the configuration packet is taken gap cycles after the completion's
+  // last beat
+  function automatic void check_gap(int gap, string name);
+    if (cfg_gap_seen != gap)
+      fail($sformatf("%s: configuration packet taken %0d cycles after the completion, expected %0d",
+                     name, cfg_gap_seen, gap));
+  endfunction
+
+  task automatic clear_error_counts();
+    cfg_write(CFG_ERROR_COUNTS, 0);
+    cfg_sync();
+    exp_write_error = 0;
+    exp_unknown = 0;
+    exp_read_error = 0;
+    exp_free_tag = 0;
+  endtask
+
+  task automatic defect_free_tag_read(int gap);
+    string name;
+    int    t;
+    name = $sformatf("D3 ERROR_COUNTS read %0d cycles after a free-tag completion", gap);
+    clear_error_counts();
+    cfg_behind = gap;
+    cfg_armed = 0;
+    cfg_gap_seen = -1;
+    free_tag_queue.push_back(12'h0C0 + gap);
+    free_tag_sense.push_back(0);
+    t = cfg_read(CFG_ERROR_COUNTS);
+    wait_read(t, 500);
+    cfg_behind = -1;
+    check_gap(gap, name);
+    if (rb_data.exists(t) && rb_data[t][63:48] != 1)
+      fail($sformatf("%s: free-tag count %0d, expected 1", name, rb_data[t][63:48]));
+  endtask
+
+  task automatic defect_free_tag_clear(int gap);
+    string name;
+    int    waited;
+    name = $sformatf("D3 ERROR_COUNTS write %0d cycles after a free-tag completion", gap);
+    clear_error_counts();
+    cfg_behind = gap;
+    cfg_armed = 0;
+    cfg_gap_seen = -1;
+    free_tag_queue.push_back(12'h0D0 + gap);
+    free_tag_sense.push_back(0);
+    cfg_write(CFG_ERROR_COUNTS, 64'h5A);
+    waited = 0;
+    while (cfg_queue.size() > 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    cfg_behind = -1;
+    check_gap(gap, name);
+    begin
+      bit [63:0] value;
+      read_register(CFG_ERROR_COUNTS, value);
+      if (value[63:48] != 0)
+        fail($sformatf("%s: free-tag count %0d after the clear, expected 0", name, value[63:48]));
+    end
+  endtask
+
+  task automatic defect_task_count(int q, int gap, bit sense);
+    string     name;
+    int        s;
+    int        t;
+    bit [63:0] value;
+    name = $sformatf("D3 TASK_COUNT read %0d cycles after the last beat of a task completion", gap);
+    if (sense)
+      name = {name, " with sense data"};
+    held_command(q, name, s);
+    read_register(CFG_TASK_COUNT, value);
+    if (value[12:0] != 1)
+      fail($sformatf("%s: TASK_COUNT %0d with one task held", name, value[12:0]));
+    ius[s].cpl_sense = sense;
+    ius[s].sense = sense ? {rand64(), rand64(), rand64(), rand64()} : '0;
+    cfg_behind = gap;
+    cfg_armed = 0;
+    cfg_gap_seen = -1;
+    t = cfg_read(CFG_TASK_COUNT);
+    set_due(s, cycle);
+    wait_read(t, 500);
+    cfg_behind = -1;
+    check_gap(gap, name);
+    if (rb_data.exists(t) && rb_data[t][12:0] != 0)
+      fail($sformatf("%s: TASK_COUNT %0d, expected 0", name, rb_data[t][12:0]));
+    wait_pair_idle(q, 3000, name);
+  endtask
+
+  task automatic defect_body_count(int q, int gap);
+    string     name;
+    int        s;
+    int        t;
+    bit [63:0] value;
+    name = $sformatf("D3 ECC_COUNTS read %0d cycles after a completion with a corrected body", gap);
+    cfg_write(CFG_ECC_COUNTS, 0);
+    inject(1, 128'h1 << (40 + gap), 1);
+    held_command(q, name, s);
+    read_register(CFG_ECC_INJECT, value);
+    if (value[1] != 0)
+      fail($sformatf("%s: body injection still armed after the allocation", name));
+    cfg_behind = gap;
+    cfg_armed = 0;
+    cfg_gap_seen = -1;
+    t = cfg_read(CFG_ECC_COUNTS);
+    set_due(s, cycle);
+    wait_read(t, 500);
+    cfg_behind = -1;
+    check_gap(gap, name);
+    if (rb_data.exists(t) && rb_data[t][47:32] != 1)
+      fail($sformatf("%s: corrected body count %0d, expected 1", name, rb_data[t][47:32]));
+    wait_pair_idle(q, 3000, name);
+  endtask
+
+  // D4: interrupts wait in the poster while sb_irq_ready is low
+  task automatic defect_double_irq(int round);
+    int list [$];
+    irq_ready_pct = 0;
+    for (int q = 0; q < 32; q++)
+      setup_pair(q, 16, 64, 0, 16, 64, 0, urange(0, 1), urange(1, 8), 1);
+    cfg_sync();
+    for (int q = 0; q < 32; q++) begin
+      list.push_back(submit_command(q, 2));
+      ring_iq(q);
+    end
+    foreach (list[i])
+      wait_state(list[i], ST_RESPONDED, 3000, "D4 response");
+    wait_cycles(300);
+    irq_ready_pct = 100;
+    wait_cycles(600);
+    for (int q = 0; q < 32; q++)
+      if (oq_irqs[q] != 1)
+        fail($sformatf("D4 round %0d: OQ %0d took %0d interrupts for one response (count %0d, time-out %0d)",
+                       round, q, oq_irqs[q], oq[q].coalesce, oq[q].timeout));
+  endtask
+
+  // D5: the run starts its registers and SRAMs from random values
+  // (+verilator+rand+reset+2), because rows that start at zero hide unwritten
+  // bits
+  task automatic defect_oq_word3(int q, bit enable);
+    ring_t     r;
+    bit [63:0] value;
+    bit [15:0] address;
+    bit [255:0] w;
+    r = '{base: rand64() & ~64'hF, wb: rand64() & ~64'h3, size: urange(2, 4096), esize: 16 * urange(1, 8),
+          enabled: enable, coalesce: urange(0, 255), timeout: urange(0, 65535), irq_enable: 1};
+    w = ring_word(r, 1);
+    address = CFG_OQ_CONTEXT + 16'(q * 4);
+    cfg_write(address + 0, w[63:0]);
+    cfg_write(address + 1, w[127:64]);
+    cfg_write(address + 2, w[191:128]);
+    read_register(address + 3, value);
+    if (value[63:60] != 0)
+      fail($sformatf("D5 OQ %0d word 3 after writes of words 0 to 2: %h, bits [63:60] must read zero",
+                     q, value));
+    if (enable) begin
+      cfg_write(address + 2, '0);
+      cfg_sync();
+    end
+  endtask
+
+  task automatic test_defects();
+    quiet_bus();
+    // Another test of the run may have ended with a reset, which stops the
+    // interrupt checks. The engine is idle here, so they can start again.
+    irq_check = 1;
+
+    // D5 first, while the OQ rows hold their power-up contents
+    for (int q = 40; q < 56; q++)
+      defect_oq_word3(q, q % 2);
+
+    // D1: data held on W, then late write responses
+    setup_pair(56, 16, 64, 0, 16, 64, 0, 1, 0, 1);
+    cfg_sync();
+    defect_irq_order(56, 1, "D1 axi_wready low for 300 cycles");
+    blat_min = 150;
+    blat_max = 150;
+    defect_irq_order(56, 0, "D1 write responses 150 cycles late");
+    blat_min = 2;
+    blat_max = 2;
+
+    // D3: configuration packets right behind completions
+    setup_pair(57, 16, 64, 0, 16, 64, 0, 1, 0, 0);
+    cfg_sync();
+    for (int gap = 1; gap <= 5; gap++)
+      defect_free_tag_read(gap);
+    for (int gap = 1; gap <= 3; gap++) begin
+      defect_task_count(57, gap, 0);
+      defect_task_count(57, gap, 1);
+    end
+    for (int gap = 1; gap <= 4; gap++)
+      defect_body_count(57, gap);
+    for (int gap = 1; gap <= 5; gap++)
+      defect_free_tag_clear(gap);
+    clear_error_counts();
+
+    // D4: time-outs expire while interrupts wait for the crossing
+    cpl_delay_min = 8;
+    cpl_delay_max = 30;
+    sense_pct = 0;
+    for (int round = 0; round < 5; round++)
+      defect_double_irq(round);
+  endtask
+
+  // ==========================================================================
   // Key write queues under back-to-back scans
   // ==========================================================================
 
@@ -1963,6 +2287,115 @@ module test_program
              name, keyqueue_stalls, keyqueue_stall_cycles, KEYQUEUE_GAP);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Every free slot in bank 0
+  // --------------------------------------------------------------------------
+
+  localparam int BANK0_FREE     = 48;
+  localparam int BANK0_WARM_UP  = 4000;
+  localparam int BANK0_WINDOW   = 20000;
+
+  int bank0_due [$];
+
+  // The FTL keeps 48 slots free and completes only tasks of bank 0 whose
+  // slot the running scan passed, each 8 to 30 cycles after its descriptor
+  function automatic void bank0_complete();
+    int kept [$];
+    int last;
+    foreach (bank0_due[i])
+      if (tag_live.exists(ius[bank0_due[i]].tag) && tag_live[ius[bank0_due[i]].tag] == bank0_due[i])
+        kept.push_back(bank0_due[i]);
+    bank0_due = kept;
+    if (active_tmf < 0 || cycle < keyqueue_next_completion ||
+        TASK_SLOTS - tag_live.size() + bank0_due.size() >= BANK0_FREE)
+      return;
+    last = int'(cycle - ius[active_tmf].start_seen) - KEYQUEUE_MARGIN;
+    if (last > 255)
+      last = 255;
+    for (int slot = last; slot >= 0; slot--) begin
+      int s;
+      if (!tag_live.exists(slot))
+        continue;
+      s = tag_live[slot];
+      if (ius[s].due == NEVER && s != ftl_sending && cycle >= ius[s].desc_cycle + 8 + s % 23) begin
+        set_due(s, cycle);
+        bank0_due.push_back(s);
+        keyqueue_next_completion = cycle + 2;
+        return;
+      end
+    end
+  endfunction
+
+  task automatic bank0_cycles(int count);
+    repeat (count) begin
+      @(posedge clk);
+      workload_feed();
+      if (tag_live.size() >= TASK_SLOTS - BANK0_FREE || bank0_due.size() > 0)
+        bank0_complete();
+    end
+  endtask
+
+  // Scans back to back while every allocation goes to bank 0
+  task automatic test_keyqueue_bank0();
+    int     latency;
+    int     waited;
+    int     scans;
+    longint window_start;
+    real    command_interval;
+    latency = 100;
+    void'($value$plusargs("keyqueue_latency=%d", latency));
+    quiet_bus();
+    rlat_min = latency;
+    rlat_max = latency;
+    sense_pct = 0;
+    ftl_hold = 1;
+    draw_workload_queues(256);
+
+    // Fill up to 48 free slots
+    waited = 0;
+    while (tag_live.size() < TASK_SLOTS - BANK0_FREE && waited < 20 * TASK_SLOTS) begin
+      @(posedge clk);
+      workload_feed();
+      waited++;
+    end
+    if (tag_live.size() < TASK_SLOTS - BANK0_FREE)
+      fail($sformatf("keyqueue bank 0: %0d tasks allocated, expected %0d", tag_live.size(), TASK_SLOTS - BANK0_FREE));
+    $display("note: keyqueue bank 0: %0d of %0d slots in %0d banks busy after %0d cycles, read latency %0d",
+             tag_live.size(), TASK_SLOTS, BANKS_DEFAULT, waited, latency);
+    bank0_cycles(BANK0_WARM_UP);
+
+    // Measured window
+    command_times.delete();
+    response_times.delete();
+    window_start = cycle;
+    scans = scan_count;
+    measuring = 1;
+    bank0_cycles(BANK0_WINDOW);
+    measuring = 0;
+    scans = scan_count - scans;
+    command_interval = real'(BANK0_WINDOW) / real'(command_times.size() > 0 ? command_times.size() : 1);
+    $display("FIGURE keyqueue_bank0_banks%0d_latency%0d_command_interval_cycles %0.2f",
+             BANKS_DEFAULT, latency, command_interval);
+    $display("note: keyqueue bank 0: %0d cycles, %0d scans, %0d commands, %0d free slots outside bank 0",
+             BANK0_WINDOW, scans, command_times.size(), free_outside_bank0());
+    if (command_interval > keyqueue_limit)
+      fail($sformatf("keyqueue bank 0: %0.2f cycles a command with %0d banks at read latency %0d and the free slots in bank 0, limit %0.2f",
+                     command_interval, BANKS_DEFAULT, latency, keyqueue_limit));
+
+    // Release the held tasks, which the scans never mark
+    ftl_hold = 0;
+    ftl_release_all(2 * TASK_SLOTS);
+  endtask
+
+  function automatic int free_outside_bank0();
+    int free;
+    free = 0;
+    for (int tag = 256; tag < TASK_SLOTS; tag++)
+      if (!tag_live.exists(tag))
+        free++;
+    return free;
+  endfunction
+
   // BANKS = 6 against the key write queue argument: nearly full banks, TMF
   // scans back to back that match nothing, and the FTL freeing slots that
   // the scan has passed, then in random order
@@ -1975,6 +2408,10 @@ module test_program
       keyqueue_limit = text.atoreal();
     void'($value$plusargs("keyqueue_free=%d", keyqueue_free));
     void'($value$plusargs("keyqueue_period=%d", keyqueue_period));
+    if ($test$plusargs("keyqueue_bank0")) begin
+      test_keyqueue_bank0();
+      return;
+    end
     // Bus of the workload run. Under quiet_bus() the fetch settles at
     // exactly 8 cycles a command, and the fence between scans alone then
     // pushes the interval above 8 whatever the key write queues do.
@@ -2045,7 +2482,27 @@ module test_program
     reset_both();
     wait_cycles(30);
 
-    case (test_name)
+    // Tests named together run one after another: +test=cases,defects
+    begin
+      string tests [$];
+      int    from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (tests[i]) begin
+        if (i > 0)
+          drain({"end of test ", tests[i - 1]});
+        run_test(tests[i]);
+      end
+    end
+    finish_test();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":  test_workload();
       "latency":   test_latency();
       "tmf":       test_tmf();
@@ -2059,10 +2516,10 @@ module test_program
       "random":    test_random();
       "cases":     test_cases();
       "keyqueue":  test_keyqueue();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "defects":   test_defects();
+      default:     fail($sformatf("unknown test %s", name));
     endcase
-    finish_test();
-  end
+  endtask
 
   // Watchdog
   initial begin
