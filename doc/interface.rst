@@ -516,8 +516,13 @@ pair stops.
 5.6 Configuration
 -----------------
 
-Configuration writes and reads arrive as packets on the completion link and
-are executed in order with the completions. A read returns one read-back
+Configuration writes and reads arrive as packets on the completion link and are
+executed in order with the completions. A packet is executed only after the
+completions ahead of it have been counted in ECC_COUNTS, ERROR_COUNTS and
+TASK_COUNT, so a read includes those counts and a write to an RC register
+clears them. A packet taken d cycles after the first beat of a task completion,
+with d from 1 to 5, is therefore executed 6 - d cycles later than on an idle
+link, and ``ftl_cpl_ready`` stays low meanwhile. A read returns one read-back
 descriptor with the read tag. A configuration write to a queue context takes
 effect for fetches and responses that start after it. Operations already
 under way on that queue finish with the old context. The host must disable a

@@ -340,8 +340,11 @@ Signal                     Meaning
 oq_room                    Registered, bit q is set while OQ q has room for one
                            more owed response (interface specification, 5.4)
 cfg_*                      Configuration packet to the registers: write flag,
-                           address, read tag and data. ``cfg_ready`` low stalls
-                           the completion link
+                           address, read tag and data. ``cfg_valid`` is held
+                           until 6 cycles after the pin cycle of the last task
+                           completion, when that completion's counts have
+                           reached the registers. ``cfg_ready`` low stalls the
+                           completion link
 iq_ctx_*, oq_ctx_*         Context access, with ``req_word`` = {queue, word}. A
                            write is a read-modify-write of one 64-bit word by the
                            SRAM's owner, which also resets the queue's indices on

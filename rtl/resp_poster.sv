@@ -112,6 +112,8 @@ module resp_poster
   logic         pin_task;
   logic         pin_config;
   logic         pin_consumed;
+  logic         counts_pending;
+  logic         config_taken;
   logic         accept;
   logic         header_write;
   logic         next_header_write;
@@ -123,7 +125,8 @@ module resp_poster
   assign pin_task     = pin_valid & (sense_left == 2'd0) & (pin_data[3:0] == CPL_TASK);
   assign pin_config   = pin_valid & (sense_left == 2'd0) &
                         ((pin_data[3:0] == CPL_CONFIG_WRITE) | (pin_data[3:0] == CPL_CONFIG_READ));
-  assign pin_consumed = pin_valid & ~(pin_config & ~cfg_ready) & ~(pin_sense & header_write);
+  assign config_taken = cfg_valid & cfg_ready;
+  assign pin_consumed = pin_valid & ~(pin_config & ~config_taken) & ~(pin_sense & header_write);
   assign accept       = ftl_cpl_valid & ftl_cpl_ready;
 
   always_comb begin
@@ -136,11 +139,12 @@ module resp_poster
 
   // Ready is registered, so it drops a cycle ahead of any beat that could
   // not move on: a sense beat meeting a header write, a configuration packet
-  // that may wait for the registers, or a task with fewer than three slots.
+  // that may wait for the registers or for the counts of the completions
+  // ahead of it, or a task with fewer than three slots.
   assign next_config = (accept & (sense_left_next == 2'd0) &
                         ((ftl_cpl_data[3:0] == CPL_CONFIG_WRITE) |
                          (ftl_cpl_data[3:0] == CPL_CONFIG_READ))) |
-                       (pin_config & ~cfg_ready);
+                       (pin_config & ~config_taken);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,7 +173,7 @@ module resp_poster
   assign cpl_lookup_tag       = pin_data[15:4];
   assign cpl_lookup_committed = pin_data[24];
 
-  assign cfg_valid   = pin_config;
+  assign cfg_valid   = pin_config & ~counts_pending;
   assign cfg_write   = pin_data[3:0] == CPL_CONFIG_WRITE;
   assign cfg_address = pin_data[19:4];
   assign cfg_tag     = pin_data[35:20];
@@ -207,6 +211,20 @@ module resp_poster
     if (pin_task)
       sense_slot <= task_slot;
   end
+
+  // A configuration packet waits in the pin register until the counts of
+  // every task completion ahead of it have reached the registers. The last
+  // to land is a stray completion, counted 6 cycles after its pin cycle.
+  logic [1:0] task_trail;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      task_trail <= '0;
+    else
+      task_trail <= {task_trail[0], task_valid[2]};
+  end
+
+  assign counts_pending = (|task_valid) | (|task_trail);
 
   assign next_header_write = task_valid[1];
   assign header_write      = task_valid[2];
@@ -714,8 +732,11 @@ module resp_poster
   assign context_write = config_write | wb_taken;
   assign context_row   = config_write ? op_queue : wb_taken ? post_queue : start_queue;
 
+  // Bits [255:252] hold no field. Every write clears them, since the rest of
+  // the row is carried over from its read.
   always_comb begin
-    context_wdata = queue_context;
+    context_wdata          = queue_context;
+    context_wdata[255:252] = '0;
     if (wb_taken) begin
       context_wdata[CTX_NEXT_ADDRESS +: 60] = next_address;
     end else begin
