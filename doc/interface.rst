@@ -496,13 +496,18 @@ n(q) is 2 or more) can then wait for the reserve.
 5.5 Interrupts
 --------------
 
-Each OQ with interrupts enabled counts the responses written since its last
-interrupt. An interrupt with the OQ number as vector is raised when that
-count reaches the coalescing count, or when the count is non-zero and the
-time-out has passed since the first of them. Time-outs are checked one queue
-a cycle, so a time-out interrupt is raised up to 66 cycles after the time-out
-ends. The count and time restart when
-the interrupt is accepted by the crossing.
+Each OQ with interrupts enabled counts its responses since its last
+interrupt. A response is counted at the handshake of the write response
+(B channel) of its PI write-back, so the bridge has completed the PI write
+that an interrupt announces before the interrupt is raised. An interrupt with
+the OQ number as vector is raised when that count reaches the coalescing
+count, or when the count is non-zero and the time-out has passed since the
+first of those handshakes. Time-outs are checked one queue a cycle, so
+``sb_irq_valid`` of a time-out interrupt rises up to 73 cycles after the
+time-out ends when the crossing is empty. The count and time restart when
+the interrupt is accepted by the crossing. Responses counted while an
+interrupt waits for the crossing are announced by that interrupt, so no
+interrupt is raised without a response counted since the one before it.
 
 A write of word 2 does not withdraw an interrupt of the queue that the
 crossing has accepted. One that still waits in the poster may be dropped.
@@ -663,9 +668,13 @@ Uncorrectable body word                      Its OQ keeps n elements of room
 Disabled OQ                                  Has no room; its IQ is not
                                              fetched and waiting responses
                                              stay staged
-Interrupt                                    Raised when the PI write-back is
-                                             issued, which the write order of
-                                             section 2.2 keeps behind the data
+Interrupt                                    Raised only after the write
+                                             response of the PI write-back
+                                             that it announces (5.5)
+Writes awaiting their write response         At most 32, and at most 4 of
+                                             them PI write-backs of OQs with
+                                             interrupts enabled. A further
+                                             write waits for a write response
 Responses waiting in staging                 At most 32; in revision B more
                                              than 32 responses held at the
                                              reserve at once stop the

@@ -354,11 +354,27 @@ ecc_*_arm, ecc_*_mask      Injection request. ``ecc_*_done`` pulses when applied
 ecc_*_corrected,           Event counts of the cycle
 ecc_*_uncorrectable
 post_wr_*, post_wd_*       Response and PI write-back requests
+post_wr_track,             Set with a PI write-back of an OQ with interrupts
+post_wr_user               enabled, which the AXI master tracks. The user bits
+                           carry the queue, time-out and coalescing count
+post_b_valid, post_b_user  Registered write response of a tracked PI write-back,
+                           with its user bits. The coalescing counts the
+                           response here
 ========================== ========================================================
 
 The AXI master gives the poster's write request priority, and its AW pin
 register takes a request in the cycle after it is raised, so that
 ``axi_awvalid`` rises at edge 6 of the completion pipeline.
+
+The AXI master numbers each write as it takes the request and each write
+response as it arrives. With one ID the two orders agree, so a tracked
+write-back is known by its number. Four tracked entries keep one response
+every 8 cycles while the round trip from the write-back request to its write
+response stays within 32 cycles. A response usually makes two writes (its
+data and the PI write-back) and a command one CI write-back, so at one of
+each every 8 cycles the limit of 32 open writes covers a write response
+round trip of about 80 cycles. The limit also keeps the 6-bit numbers from
+aliasing.
 
 6. Clocks, resets and modes
 ===========================

@@ -2,7 +2,9 @@
 // axi_master.sv : AXI4 master channels and write arbitration
 // ============================================================================
 
-module axi_master (
+module axi_master #(
+  parameter int USER_W = 30
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -61,6 +63,10 @@ module axi_master (
   input  logic [255:0] post_wd_data,
   input  logic [31:0]  post_wd_strb,
   input  logic         post_wd_last,
+  input  logic              post_wr_track,
+  input  logic [USER_W-1:0] post_wr_user,
+  output logic              post_b_valid,
+  output logic [USER_W-1:0] post_b_user,
 
   // Fetch writes
   input  logic         fetch_wr_valid,
@@ -77,6 +83,8 @@ module axi_master (
 );
 
   localparam int ORDER_DEPTH = 4;
+  localparam int TRACK_DEPTH = 4;
+  localparam int OPEN_LIMIT  = 32;
 
   // IDs are fixed at zero, so the bridge keeps every order
   assign axi_awid = '0;
@@ -230,12 +238,14 @@ module axi_master (
   logic [58:0] aw_address;
   logic [7:0]  aw_len;
   logic        aw_free;
+  logic        open_full;
+  logic        track_full;
   logic        take_post;
   logic        take_fetch;
 
   assign aw_free        = ~aw_valid | axi_awready;
-  assign post_wr_ready  = aw_free & ~order_full;
-  assign fetch_wr_ready = aw_free & ~order_full & ~post_wr_valid;
+  assign post_wr_ready  = aw_free & ~order_full & ~open_full & ~(post_wr_track & track_full);
+  assign fetch_wr_ready = aw_free & ~order_full & ~open_full & ~post_wr_valid;
 
   assign take_post        = post_wr_valid & post_wr_ready;
   assign take_fetch       = fetch_wr_valid & fetch_wr_ready;
@@ -301,5 +311,71 @@ module axi_master (
   assign axi_wdata  = w_data;
   assign axi_wstrb  = w_strb;
   assign axi_wlast  = w_last;
+
+  // --------------------------------------------------------------------------
+  // Write response tracking
+  // --------------------------------------------------------------------------
+
+  // Every write is numbered as it is taken and every write response as it
+  // arrives; with one ID they match in order. A tracked poster write keeps
+  // its number and user bits until its own response. The open writes are
+  // held below 64 so that numbers never alias.
+  logic [5:0]        write_number;
+  logic [5:0]        response_number;
+  logic [5:0]        open_writes;
+  logic [5:0]        track_number [TRACK_DEPTH];
+  logic [USER_W-1:0] track_user   [TRACK_DEPTH];
+  logic [1:0]        track_head;
+  logic [1:0]        track_tail;
+  logic [2:0]        track_count;
+  logic              track_push;
+  logic              track_pop;
+
+  assign open_writes  = write_number - response_number;
+  assign track_full   = track_count == 3'(TRACK_DEPTH);
+  assign track_push   = take_post & post_wr_track;
+  assign track_pop    = b_valid & (track_count != 3'd0) & (track_number[track_head] == response_number);
+  assign post_b_valid = track_pop;
+  assign post_b_user  = track_user[track_head];
+
+  // Registered from the counts of the cycle before, so it can let one more
+  // write in: at most OPEN_LIMIT writes are open.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_number    <= '0;
+      response_number <= '0;
+      open_full       <= 1'b0;
+    end else begin
+      if (order_push)
+        write_number <= write_number + 6'd1;
+      if (b_valid)
+        response_number <= response_number + 6'd1;
+      open_full <= open_writes >= 6'(OPEN_LIMIT - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_head  <= '0;
+      track_tail  <= '0;
+      track_count <= '0;
+    end else begin
+      if (track_push)
+        track_tail <= track_tail + 2'd1;
+      if (track_pop)
+        track_head <= track_head + 2'd1;
+      if (track_push & ~track_pop)
+        track_count <= track_count + 3'd1;
+      else if (track_pop & ~track_push)
+        track_count <= track_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_push) begin
+      track_number[track_tail] <= write_number;
+      track_user[track_tail]   <= post_wr_user;
+    end
+  end
 
 endmodule

@@ -165,6 +165,10 @@ module pqi_engine
   logic [255:0]         post_wd_data;
   logic [31:0]          post_wd_strb;
   logic                 post_wd_last;
+  logic                 post_wr_track;
+  logic [QUEUE_W+23:0]  post_wr_user;
+  logic                 post_b_valid;
+  logic [QUEUE_W+23:0]  post_b_user;
   logic                 axi_write_error;
 
   // Fetch to staging
@@ -704,6 +708,10 @@ module pqi_engine
     .wd_data                (post_wd_data),
     .wd_strb                (post_wd_strb),
     .wd_last                (post_wd_last),
+    .wr_track               (post_wr_track),
+    .wr_user                (post_wr_user),
+    .b_valid                (post_b_valid),
+    .b_user                 (post_b_user),
     .irq_valid              (irq_valid),
     .irq_ready              (irq_ready),
     .irq_vector             (irq_vector),
@@ -757,7 +765,9 @@ module pqi_engine
     .stray_completion       (stray_completion)
   );
 
-  axi_master u_axi_master (
+  axi_master #(
+    .USER_W            (QUEUE_W + 24)
+  ) u_axi_master (
     .clk               (clk),
     .rst               (rst_clk),
     .axi_awvalid       (axi_awvalid),
@@ -802,6 +812,10 @@ module pqi_engine
     .post_wd_data      (post_wd_data),
     .post_wd_strb      (post_wd_strb),
     .post_wd_last      (post_wd_last),
+    .post_wr_track     (post_wr_track),
+    .post_wr_user      (post_wr_user),
+    .post_b_valid      (post_b_valid),
+    .post_b_user       (post_b_user),
     .fetch_wr_valid    (fetch_wr_valid),
     .fetch_wr_ready    (fetch_wr_ready),
     .fetch_wr_address  (fetch_wr_address),

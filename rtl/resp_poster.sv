@@ -69,6 +69,10 @@ module resp_poster
   output logic [255:0]           wd_data,
   output logic [31:0]            wd_strb,
   output logic                   wd_last,
+  output logic                   wr_track,
+  output logic [QUEUE_W+23:0]    wr_user,
+  input  logic                   b_valid,
+  input  logic [QUEUE_W+23:0]    b_user,
 
   // Interrupts
   output logic                   irq_valid,
@@ -1117,14 +1121,24 @@ module resp_poster
   // Interrupt coalescing
   // --------------------------------------------------------------------------
 
+  // A PI write-back of a queue with interrupts on is tracked by the AXI
+  // master and counted at its write response, so that no interrupt reaches
+  // the sideband ahead of the PI that it announces.
+  assign wr_track = (engine == WRITE_BACK) & queue_context[CTX_IRQ_ENABLE];
+  always_comb begin
+    wr_user = '0;
+    if (wr_track)
+      wr_user = {post_queue, queue_context[CTX_COALESCE_TMO +: 16], queue_context[CTX_COALESCE_CNT +: 8]};
+  end
+
   resp_poster_coalesce u_coalesce (
     .clk             (clk),
     .rst             (rst),
-    .post_valid      (wb_taken),
-    .post_queue      (post_queue),
-    .post_irq_enable (queue_context[CTX_IRQ_ENABLE]),
-    .post_threshold  (queue_context[CTX_COALESCE_CNT +: 8]),
-    .post_timeout    (queue_context[CTX_COALESCE_TMO +: 16]),
+    .post_valid      (b_valid),
+    .post_queue      (b_user[24 +: QUEUE_W]),
+    .post_irq_enable (1'b1),
+    .post_threshold  (b_user[7:0]),
+    .post_timeout    (b_user[23:8]),
     .clear_select    (clear_select),
     .irq_valid       (irq_valid),
     .irq_ready       (irq_ready),

@@ -51,8 +51,10 @@ module resp_poster_coalesce
   // Event registers
   // --------------------------------------------------------------------------
 
-  // The count of the queue is read a cycle ahead of its update. Responses
-  // are at least three cycles apart, so two events never meet here.
+  // The count of the queue is read a cycle ahead of its update. Counted
+  // write responses are at least two cycles apart, because every PI
+  // write-back follows the response write that it announces, so two events
+  // never meet here.
   logic               post_event;
   logic [QUEUE_W-1:0] post_event_queue;
   logic [7:0]         post_event_threshold;
@@ -201,6 +203,16 @@ module resp_poster_coalesce
       expired[q] = hit_valid & (hit_queue == QUEUE_W'(q)) & armed[q];
   end
 
+  // A queue in the output register is not made due again. Its interrupt is
+  // accepted after every response counted meanwhile, and acceptance restarts
+  // the count, so a second interrupt would announce nothing new.
+  logic [QUEUES-1:0] waiting;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      waiting[q] = irq_valid & (irq_vector == QUEUE_W'(q));
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (rst) begin
@@ -217,14 +229,19 @@ module resp_poster_coalesce
           armed[q] <= event_timed;
         else if (expired[q])
           armed[q] <= 1'b0;
-        due[q] <= reach | (due[q] & ~(loaded & (irq_vector == QUEUE_W'(q)))) |
-                  (expired[q] & ~restart);
+        if (restart)
+          due[q] <= reach;
+        else if (waiting[q])
+          due[q] <= 1'b0;
+        else
+          due[q] <= reach | due[q] | expired[q];
       end else if (accepted & (irq_vector == QUEUE_W'(q))) begin
         count[q] <= '0;
         armed[q] <= 1'b0;
-        if (loaded & (irq_vector == QUEUE_W'(q)))
-          due[q] <= 1'b0;
-      end else if (loaded & (irq_vector == QUEUE_W'(q))) begin
+        due[q]   <= 1'b0;
+      end else if (waiting[q]) begin
+        if (expired[q])
+          armed[q] <= 1'b0;
         due[q] <= 1'b0;
       end else if (expired[q]) begin
         armed[q] <= 1'b0;
