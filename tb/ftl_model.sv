@@ -96,6 +96,8 @@ module ftl_model
     if (sending_config) begin
       cfg_gap_seen = int'(cycle - cpl_end_cycle);
       cfg_armed = 0;
+      if (beats[0][3:0] == CPL_CONFIG_WRITE)
+        on_config_write_taken(beats[0][19:4]);
     end else begin
       cpl_end_cycle = cycle;
       cfg_armed = 1;

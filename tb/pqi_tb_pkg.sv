@@ -582,6 +582,10 @@ package pqi_tb_pkg;
   endfunction
 
   // Word-2 write of a context: indices start again at zero
+  function automatic void on_config_write_taken(bit [15:0] address);
+    bench_model::on_config_write_taken(address);
+  endfunction
+
   function automatic void model_context_reset(int q, bit outbound);
     bench_model::model_context_reset(q, outbound);
   endfunction
@@ -1555,6 +1559,19 @@ package pqi_tb_pkg;
       irq_check = 0;
     endfunction
 
+    // The interrupt count restarts when the engine takes the word-2 write,
+    // which can be well after the bench queues it behind completions
+    static function void on_config_write_taken(bit [15:0] address);
+      int q;
+      if (address < CFG_OQ_CONTEXT || address >= CFG_OQ_CONTEXT + 16'(NQ * 4) || address[1:0] != 2'd2)
+        return;
+      q = int'(address - CFG_OQ_CONTEXT) / 4;
+      oq_irqs[q] = 0;
+      oq_pi_acked[q] = 0;
+      oq_acked[q] = 0;
+      oq_reset_cycle[q] = cycle;
+    endfunction
+
     static function void model_context_reset(int q, bit outbound);
       if (outbound) begin
         oq_ci[q] = 0;
@@ -1562,10 +1579,6 @@ package pqi_tb_pkg;
         oq_pi[q] = 0;
         oq_unread[q] = 0;
         oq_count[q] = 0;
-        oq_irqs[q] = 0;
-        oq_pi_acked[q] = 0;
-        oq_acked[q] = 0;
-        oq_reset_cycle[q] = cycle;
       end else begin
         iq_pi[q] = 0;
         iq_ci[q] = 0;
