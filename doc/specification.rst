@@ -176,17 +176,38 @@ The key SRAM serves the scan and the allocation writes only. During a scan
 the scan owns the key port. An allocation's key write waits in the bank's key
 write queue and is written in a cycle whose scan slot is not eligible, or in
 any cycle when no scan runs. A full scan therefore takes exactly 256 cycles in
-every bank, with or without traffic. The allocator skips a bank whose key
-write queue is full.
+every bank, with or without traffic.
 
-With scans back to back, a scan period is about 280 cycles, so about 35
-commands arrive in one at one command every 8 cycles. Where the FTL frees
-only slots that the scan has passed, no queued key write finds a cycle until
-the scan ends, and every allocation of the scan must wait in a queue.
-Round-robin choice puts up to 5 into one bank at 8 banks and up to 6 at 6
-banks. The queue therefore holds 4 entries at 8 banks or more and 8 below.
-The testbench's key write queue run (``+test=keyqueue``) checks one command
-every 8 cycles in that case.
+A slot that is free at the scan start, or that is allocated during the scan,
+is not eligible, so the scan passes it without a read. While a scan runs, a
+bank therefore offers the lowest free slot of the first row that lies two
+rows or more ahead of the scan pointer, and its lowest free slot only when no
+such row has one. The offered slot is at least 16 slots ahead of the pointer,
+and its key reaches the key write queue 3 cycles after the allocator takes
+it. A key allocated ahead of the pointer thus brings its own free key port
+cycle later in the same scan and is written before the scan ends. Only keys
+allocated behind the pointer, when no slot ahead is free, wait for the
+fence, which writes them at one a cycle in each bank.
+
+The key write queue holds 8 entries below 8 banks and 4 from 8 banks on, for
+allocations that round-robin choice spreads over the banks. A key whose bank
+queue is full, or any key while the crossbar's spill queue holds an entry,
+goes to the spill queue. The spill queue holds ``KEY_SPILL`` (32) entries of
+bank, slot and key word, and drains in order into the bank queues, so the key
+writes of one slot stay in allocation order. A bank queue takes a key from
+the spill queue when it will have room in the next cycle. The allocator takes
+no command while the spill queue has fewer than 2 entries free, because two
+allocations can be on their way to it.
+
+The spill queue is sized for all allocations of one scan in one bank, which
+occur when the FTL frees only slots of one bank that the scan has passed and
+few slots ahead of the pointer are free. A scan holds the key port for 256
+cycles, in which 32 commands arrive at one command every 8 cycles, and the
+spill queue and the smaller bank queue hold 36. The spill queue costs 1,577
+register bits, and the row mask and push flags 18 bits for each bank. The
+testbench's key write queue run (``+test=keyqueue``) checks one command every
+8 cycles with slots freed behind the scan, spread over the banks and in bank
+0 alone.
 
 The scan's start, its criteria and the following slot's eligibility are
 registered in every bank, and the completion lookup and the free slot finder

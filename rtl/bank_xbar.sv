@@ -46,8 +46,10 @@ module bank_xbar
   output logic [BANKS-1:0]              bank_alloc_new,
   output logic [BANKS-1:0]              bank_alloc_write,
   output logic [SLOT_W-1:0]             bank_alloc_slot,
-  output logic [KEY_W-1:0]              bank_alloc_key,
   output logic [BODY_W-1:0]             bank_alloc_body,
+  output logic [BANKS-1:0]              bank_push_valid,
+  output logic [SLOT_W-1:0]             bank_push_slot,
+  output logic [KEY_W-1:0]              bank_push_key,
   output logic [BANKS-1:0]              bank_lookup_hit,
   output logic [SLOT_W-1:0]             bank_lookup_slot,
   input  logic [BANKS-1:0]              bank_lookup_busy,
@@ -62,13 +64,35 @@ module bank_xbar
   input  logic [BANKS-1:0]              bank_free_valid,
   input  logic [BANKS-1:0][SLOT_W-1:0]  bank_free_slot,
   input  logic [BANKS-1:0]              bank_key_full,
+  input  logic [BANKS-1:0]              bank_key_room,
   input  logic [BANKS-1:0]              bank_key_empty
 );
+
+  localparam int SPILL_W = $clog2(KEY_SPILL);
+  localparam int ENTRY_W = 4 + SLOT_W + KEY_W;
 
   logic                      stage_valid;
   logic                      stage_new;
   logic [BANKS-1:0]          stage_select;
   logic                      stage_blocked;
+  logic [KEY_W-1:0]          stage_key;
+  logic [3:0]                stage_bank;
+
+  logic [BANKS-1:0]          push_direct;
+  logic [BANKS-1:0]          push_spilled;
+  logic                      spilled_valid;
+  logic [BANKS-1:0]          bank_room;
+  logic                      spill_clear;
+  logic                      spill_write;
+  logic                      spill_read;
+  logic [ENTRY_W-1:0]        spill_entry [KEY_SPILL];
+  logic [SPILL_W-1:0]        spill_head;
+  logic [SPILL_W-1:0]        spill_tail;
+  logic [SPILL_W-1:0]        spill_head_following;
+  logic [SPILL_W:0]          spill_count;
+  logic [ENTRY_W-1:0]        spill_head_entry;
+  logic [3:0]                head_bank;
+  logic                      head_room;
 
   logic                      lookup1_valid;
   logic                      lookup1_committed;
@@ -112,7 +136,7 @@ module bank_xbar
     if (alloc_write) begin
       stage_select    <= alloc_select;
       bank_alloc_slot <= alloc_slot;
-      bank_alloc_key  <= alloc_key;
+      stage_key       <= alloc_key;
       bank_alloc_body <= alloc_body;
     end
   end
@@ -121,14 +145,104 @@ module bank_xbar
   assign bank_alloc_new   = stage_select & {BANKS{stage_new}};
   assign bank_alloc_write = stage_select & {BANKS{stage_valid}};
 
+  // --------------------------------------------------------------------------
+  // Key write spill
+  // --------------------------------------------------------------------------
+
+  // A key goes straight to its bank's queue while the spill is empty and
+  // the queue has room, and into the spill otherwise. The spill drains in
+  // order, so the keys of one slot are written in the order of allocation.
+  // A bank whose queue is full stays open to the allocator, because the scan
+  // may hold its key port until the scan ends.
+  assign bank_room   = ~bank_key_full & (bank_key_room | ~(push_direct | push_spilled));
+  assign spill_write = stage_new & ~(|push_direct);
+  assign spill_clear = (spill_count == '0) & ~spill_write;
+  assign head_bank   = spill_head_entry[ENTRY_W-1 -: 4];
+  assign spill_read  = (spill_count != '0) & head_room;
+
+  always_comb begin
+    stage_bank = '0;
+    head_room  = 1'b0;
+    for (int k = 0; k < BANKS; k++) begin
+      stage_bank = stage_bank | ({4{stage_select[k]}} & 4'(k));
+      head_room  = head_room | (bank_room[k] & (head_bank == 4'(k)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_direct   <= '0;
+      push_spilled  <= '0;
+      spilled_valid <= 1'b0;
+    end else begin
+      push_direct   <= alloc_select & bank_room & {BANKS{alloc_write & spill_clear}};
+      spilled_valid <= spill_read;
+      for (int k = 0; k < BANKS; k++)
+        push_spilled[k] <= spill_read & (head_bank == 4'(k));
+    end
+  end
+
+  // The bank bus is driven from registers only. A direct push and a spill
+  // read never meet, because a direct push needs an empty spill.
+  always_ff @(posedge clk) begin
+    if (alloc_write & spill_clear) begin
+      bank_push_slot <= alloc_slot;
+      bank_push_key  <= alloc_key;
+    end else if (spill_read) begin
+      bank_push_slot <= spill_head_entry[KEY_W +: SLOT_W];
+      bank_push_key  <= spill_head_entry[KEY_W-1:0];
+    end
+  end
+
+  assign bank_push_valid = push_direct | push_spilled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spill_head  <= '0;
+      spill_tail  <= '0;
+      spill_count <= '0;
+    end else begin
+      if (spill_write)
+        spill_tail <= spill_tail + 1'b1;
+      if (spill_read)
+        spill_head <= spill_head_following;
+      if (spill_write && !spill_read)
+        spill_count <= spill_count + 1'b1;
+      else if (!spill_write && spill_read)
+        spill_count <= spill_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_write)
+      spill_entry[spill_tail] <= {stage_bank, bank_alloc_slot, stage_key};
+  end
+
+  // The head entry is a register of its own. The entry after it is selected
+  // ahead, so that the late read decision is only its load enable.
+  assign spill_head_following = spill_head + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (spill_read) begin
+      if (spill_write & (spill_tail == spill_head_following))
+        spill_head_entry <= {stage_bank, bank_alloc_slot, stage_key};
+      else
+        spill_head_entry <= spill_entry[spill_head_following];
+    end else if (spill_write & (spill_count == '0)) begin
+      spill_head_entry <= {stage_bank, bank_alloc_slot, stage_key};
+    end
+  end
+
   // Bank status
+  // An allocation reaches the spill up to two cycles after the count below
+  // is registered, so two entries are kept back.
   always_ff @(posedge clk) begin
     if (rst) begin
       available  <= '0;
       keys_empty <= 1'b0;
     end else begin
-      available  <= bank_free_valid & ~bank_key_full;
-      keys_empty <= &bank_key_empty;
+      available  <= bank_free_valid & {BANKS{spill_count < (SPILL_W+1)'(KEY_SPILL - 1)}};
+      keys_empty <= (&bank_key_empty) & spill_clear & ~spilled_valid;
     end
   end
 

@@ -14,8 +14,12 @@ module ctx_bank
   input  logic                  alloc_new,
   input  logic                  alloc_write,
   input  logic [SLOT_W-1:0]     alloc_slot,
-  input  logic [KEY_W-1:0]      alloc_key,
   input  logic [BODY_W-1:0]     alloc_body,
+
+  // Key write queue push
+  input  logic                  push_valid,
+  input  logic [SLOT_W-1:0]     push_slot,
+  input  logic [KEY_W-1:0]      push_key,
 
   // Completion lookup
   input  logic                  lookup_hit,
@@ -42,11 +46,12 @@ module ctx_bank
   output logic                  free_valid,
   output logic [SLOT_W-1:0]     free_slot,
   output logic                  key_full,
+  output logic                  key_room,
   output logic                  key_empty
 );
 
-  // Key writes that wait out one scan: 33 commands arrive in a scan period,
-  // and round-robin choice puts up to 6 into one bank below 8 banks
+  // Round-robin choice puts up to 6 key writes of one scan into a bank below
+  // 8 banks. Allocations beyond that wait in the crossbar's spill queue.
   localparam int DEPTH   = (BANKS >= 8) ? 4 : 8;
   localparam int DEPTH_W = $clog2(DEPTH);
 
@@ -119,6 +124,9 @@ module ctx_bank
   logic [15:0]               group_free_q;
   logic [15:0][3:0]          group_first_q;
   logic [3:0]                first_group;
+  logic [15:0]               ahead_rows;
+  logic [15:0]               ahead_free;
+  logic [3:0]                ahead_group;
 
   // --------------------------------------------------------------------------
   // Slot decoders
@@ -254,16 +262,16 @@ module ctx_bank
   end
 
   // The head entry is registered from the entry that the head will point to,
-  // or from the allocation that fills it in the same cycle, to keep the
-  // queue's select off the key port
+  // or from the push that fills it in the same cycle, to keep the queue's
+  // select off the key port
   logic [DEPTH_W-1:0]      head_next;
   logic [SLOT_W+KEY_W-1:0] head_entry;
 
   assign head_next = queue_head + DEPTH_W'(key_write);
 
   always_ff @(posedge clk) begin
-    if (alloc_new & (queue_tail == head_next))
-      head_entry <= {alloc_slot, alloc_key};
+    if (push_valid & (queue_tail == head_next))
+      head_entry <= {push_slot, push_key};
     else
       head_entry <= queue_entry[head_next];
   end
@@ -373,23 +381,25 @@ module ctx_bank
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      if (alloc_new)
+      if (push_valid)
         queue_tail <= queue_tail + 1'b1;
       if (key_write)
         queue_head <= queue_head + 1'b1;
-      if (alloc_new && !key_write)
+      if (push_valid && !key_write)
         queue_count <= queue_count + 1'b1;
-      else if (!alloc_new && key_write)
+      else if (!push_valid && key_write)
         queue_count <= queue_count - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_new)
-      queue_entry[queue_tail] <= {alloc_slot, alloc_key};
+    if (push_valid)
+      queue_entry[queue_tail] <= {push_slot, push_key};
   end
 
+  // key_room leaves space for a push already on its way
   assign key_full  = queue_count == (DEPTH_W+1)'(DEPTH);
+  assign key_room  = queue_count < (DEPTH_W+1)'(DEPTH - 1);
   assign key_empty = queue_count == '0;
 
   // --------------------------------------------------------------------------
@@ -452,13 +462,29 @@ module ctx_bank
     group_first_q <= group_first;
   end
 
-  always_comb begin
-    first_group = '0;
-    for (int g = 15; g >= 0; g--)
-      if (group_free_q[g])
-        first_group = 4'(g);
+  // While a scan runs, a free slot two rows or more ahead of the scan
+  // pointer is offered first. The scan passes that slot later without a
+  // read, so its key write finds a cycle in this scan and adds nothing to
+  // the queue at the scan end.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++)
+      ahead_rows[g] <= scanning & (5'(g) > 5'(scan_pointer[7:4]) + 5'd1);
   end
 
-  assign free_slot = {first_group, group_first_q[first_group]};
+  assign ahead_free = group_free_q & ahead_rows;
+
+  always_comb begin
+    first_group = '0;
+    ahead_group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_free_q[g])
+        first_group = 4'(g);
+      if (ahead_free[g])
+        ahead_group = 4'(g);
+    end
+  end
+
+  assign free_slot = (|ahead_free) ? {ahead_group, group_first_q[ahead_group]} :
+                                     {first_group, group_first_q[first_group]};
 
 endmodule

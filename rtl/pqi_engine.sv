@@ -450,7 +450,9 @@ module pqi_engine
   logic [BANKS-1:0]              bank_alloc_new;
   logic [BANKS-1:0]              bank_alloc_write;
   logic [SLOT_W-1:0]             bank_alloc_slot;
-  logic [KEY_W-1:0]              bank_alloc_key;
+  logic [BANKS-1:0]              bank_push_valid;
+  logic [SLOT_W-1:0]             bank_push_slot;
+  logic [KEY_W-1:0]              bank_push_key;
   logic [BODY_W-1:0]             bank_alloc_body;
   logic [BANKS-1:0]              bank_lookup_hit;
   logic [SLOT_W-1:0]             bank_lookup_slot;
@@ -466,6 +468,7 @@ module pqi_engine
   logic [BANKS-1:0]              bank_free_valid;
   logic [BANKS-1:0][SLOT_W-1:0]  bank_free_slot;
   logic [BANKS-1:0]              bank_key_full;
+  logic [BANKS-1:0]              bank_key_room;
   logic [BANKS-1:0]              bank_key_empty;
 
   ctx_alloc #(
@@ -539,8 +542,10 @@ module pqi_engine
     .bank_alloc_new         (bank_alloc_new),
     .bank_alloc_write       (bank_alloc_write),
     .bank_alloc_slot        (bank_alloc_slot),
-    .bank_alloc_key         (bank_alloc_key),
     .bank_alloc_body        (bank_alloc_body),
+    .bank_push_valid        (bank_push_valid),
+    .bank_push_slot         (bank_push_slot),
+    .bank_push_key          (bank_push_key),
     .bank_lookup_hit        (bank_lookup_hit),
     .bank_lookup_slot       (bank_lookup_slot),
     .bank_lookup_busy       (bank_lookup_busy),
@@ -555,6 +560,7 @@ module pqi_engine
     .bank_free_valid        (bank_free_valid),
     .bank_free_slot         (bank_free_slot),
     .bank_key_full          (bank_key_full),
+    .bank_key_room          (bank_key_room),
     .bank_key_empty         (bank_key_empty)
   );
 
@@ -567,8 +573,10 @@ module pqi_engine
       .alloc_new            (bank_alloc_new[k]),
       .alloc_write          (bank_alloc_write[k]),
       .alloc_slot           (bank_alloc_slot),
-      .alloc_key            (bank_alloc_key),
       .alloc_body           (bank_alloc_body),
+      .push_valid           (bank_push_valid[k]),
+      .push_slot            (bank_push_slot),
+      .push_key             (bank_push_key),
       .lookup_hit           (bank_lookup_hit[k]),
       .lookup_slot          (bank_lookup_slot),
       .lookup_busy          (bank_lookup_busy[k]),
@@ -589,6 +597,7 @@ module pqi_engine
       .free_valid           (bank_free_valid[k]),
       .free_slot            (bank_free_slot[k]),
       .key_full             (bank_key_full[k]),
+      .key_room             (bank_key_room[k]),
       .key_empty            (bank_key_empty[k])
     );
   end

@@ -13,6 +13,7 @@ package pqi_pkg;
   localparam int TAG_W       = 12;
   localparam int LUN_W       = 5;
   localparam int REQUEST_W   = 16;
+  localparam int KEY_SPILL   = 32;
 
   // Inbound IU types and sizes
   localparam logic [7:0] IU_COMMAND       = 8'h14;

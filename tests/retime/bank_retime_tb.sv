@@ -7,16 +7,16 @@
 module bank_retime_tb;
   import pqi_pkg::*;
   logic clk = 0, rst = 1;
-  logic alloc_new, alloc_write, lookup_hit, scan_start, scan_use_queue, scan_use_request;
-  logic [SLOT_W-1:0] alloc_slot, lookup_slot;
-  logic [KEY_W-1:0] alloc_key;
+  logic alloc_new, alloc_write, push_valid, lookup_hit, scan_start, scan_use_queue, scan_use_request;
+  logic [SLOT_W-1:0] alloc_slot, push_slot, lookup_slot;
+  logic [KEY_W-1:0] push_key;
   logic [BODY_W-1:0] alloc_body;
   logic [QUEUE_W-1:0] scan_queue;
   logic [REQUEST_W-1:0] scan_request_id;
   logic [LUN_W-1:0] scan_lun;
   typedef struct packed {
     logic lookup_busy, lookup_abort; logic [BODY_DATA_W-1:0] body_word; logic [BODY_HAMMING_W-1:0] body_syndrome; logic body_parity;
-    logic scan_mark, scan_last, key_corrected, key_uncorrectable, free_valid; logic [SLOT_W-1:0] free_slot; logic key_full, key_empty;
+    logic scan_mark, scan_last, key_corrected, key_uncorrectable, free_valid; logic [SLOT_W-1:0] free_slot; logic key_full, key_room, key_empty;
   } outs_t;
   outs_t a, b;
   logic r_start, r_use_queue, r_use_request;
@@ -32,16 +32,16 @@ module bank_retime_tb;
   end
   logic [BODY_W-1:0] ref_body_word;
   assign a.body_word = ref_body_word[BODY_DATA_W-1:0];
-  ctx_bank_ref u_ref (.clk, .rst, .alloc_new, .alloc_write, .alloc_slot, .alloc_key, .alloc_body, .lookup_hit, .lookup_slot,
+  ctx_bank_ref u_ref (.clk, .rst, .alloc_new, .alloc_write, .alloc_slot, .alloc_body, .push_valid, .push_slot, .push_key, .lookup_hit, .lookup_slot,
     .lookup_busy(a.lookup_busy), .lookup_abort(a.lookup_abort), .body_word(ref_body_word), .body_syndrome(a.body_syndrome), .body_parity(a.body_parity),
     .scan_start(r_start), .scan_queue(r_queue), .scan_request_id(r_request_id), .scan_lun(r_lun), .scan_use_queue(r_use_queue), .scan_use_request(r_use_request),
     .scan_mark(a.scan_mark), .scan_last(a.scan_last), .key_corrected(a.key_corrected), .key_uncorrectable(a.key_uncorrectable),
-    .free_valid(a.free_valid), .free_slot(a.free_slot), .key_full(a.key_full), .key_empty(a.key_empty));
-  ctx_bank u_new (.clk, .rst, .alloc_new, .alloc_write, .alloc_slot, .alloc_key, .alloc_body, .lookup_hit, .lookup_slot,
+    .free_valid(a.free_valid), .free_slot(a.free_slot), .key_full(a.key_full), .key_room(a.key_room), .key_empty(a.key_empty));
+  ctx_bank u_new (.clk, .rst, .alloc_new, .alloc_write, .alloc_slot, .alloc_body, .push_valid, .push_slot, .push_key, .lookup_hit, .lookup_slot,
     .lookup_busy(b.lookup_busy), .lookup_abort(b.lookup_abort), .body_word(b.body_word), .body_syndrome(b.body_syndrome), .body_parity(b.body_parity),
     .scan_start, .scan_queue, .scan_request_id, .scan_lun, .scan_use_queue, .scan_use_request,
     .scan_mark(b.scan_mark), .scan_last(b.scan_last), .key_corrected(b.key_corrected), .key_uncorrectable(b.key_uncorrectable),
-    .free_valid(b.free_valid), .free_slot(b.free_slot), .key_full(b.key_full), .key_empty(b.key_empty));
+    .free_valid(b.free_valid), .free_slot(b.free_slot), .key_full(b.key_full), .key_room(b.key_room), .key_empty(b.key_empty));
   int unsigned seed;
   int cycles, errors, window, marks, lookups_busy, fill, groups_seen;
   logic [15:0] first_groups;
@@ -54,7 +54,7 @@ module bank_retime_tb;
     void'($urandom(seed));
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 200000;
     errors = 0; first_groups = 0;
-    {alloc_new, alloc_write, lookup_hit, scan_start, scan_use_queue, scan_use_request} = '0;
+    {alloc_new, alloc_write, push_valid, lookup_hit, scan_start, scan_use_queue, scan_use_request} = '0;
     repeat (5) @(negedge clk);
     rst = 0;
     for (int c = 0; c < cycles; c++) begin
@@ -63,7 +63,9 @@ module bank_retime_tb;
       alloc_new   = ($urandom_range(0, 99) < 30);
       alloc_write = alloc_new | ($urandom_range(0, 99) < 10);
       alloc_slot  = fill ? a.free_slot : pick_slot(window);
-      alloc_key   = KEY_W'({$urandom, $urandom});
+      push_valid  = ($urandom_range(0, 99) < 30);
+      push_slot   = fill ? a.free_slot : pick_slot(window);
+      push_key    = KEY_W'({$urandom, $urandom});
       alloc_body  = BODY_W'({$urandom, $urandom, $urandom, $urandom});
       lookup_hit  = ($urandom_range(0, 99) < (fill ? 12 : 35));
       lookup_slot = fill ? 8'($urandom) : pick_slot(window);
