@@ -1278,7 +1278,9 @@ package pqi_tb_pkg;
       if (verbose)
         $display("note: cycle %0d: completion IU %0d tag %03h", cycle, s, ius[s].tag);
       ius[s].state     = ST_COMPLETED;
-      tag_live.delete(ius[s].tag);
+      // the engine may have given the tag to a new task since the first beat
+      if (tag_live.exists(ius[s].tag) && tag_live[ius[s].tag] == s)
+        tag_live.delete(ius[s].tag);
       if (latency_on)
         latency_cpl = cycle;
       if (active_tmf >= 0)
