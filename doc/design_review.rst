@@ -94,5 +94,7 @@ R2-5   Revision B's threshold kept one       medium   B posts a normal response 
                                                       free after it                 ``+test=oqfull``
 R2-6   One-entry key write buffers stall     high     Key write queue of 8 entries  ``+test=fullbanks``; key
        the allocator during a scan over               per bank below 8 banks, 4     write queue run (``make
-       nearly full banks                              from 8 banks                  keyqueue``)
+       nearly full banks                              from 8 banks, a 32-entry      keyqueue``), also with
+                                                      spill queue, free slots       every free slot in one
+                                                      offered ahead of the scan     bank
 ====== ===================================== ======== ============================= ==============================

@@ -58,7 +58,8 @@ queue_fetch      IQ PI and CI, round-robin arbiter, AXI reads split at ring
 iu_stage         Inbound IU staging, two 256x128 SRAMs side by side
 iu_parser        Command and TMF IU decode, hand-off in fetch order
 ctx_alloc        Bank choice, key and body encoding, command descriptors
-bank_xbar        Distribution to the banks and gather of their results
+bank_xbar        Distribution to the banks and gather of their results, key
+                 write spill queue
 ctx_bank         Key and body SRAMs, busy, abort_pending and scan_eligible
                  flops, scan pointer, key compare, key write queue
 tmf_engine       Open-TMF table (32x46 SRAM), fence, scan control, count,
@@ -232,9 +233,9 @@ At scan start ``scan_eligible`` is loaded from ``busy``.
 A TMF is a fence. Its scan starts only when the parser is stopped, every
 command that the parser handed over before is allocated (``busy`` set, key
 written or queued, body written, command descriptor accepted by the
-descriptor mux) and every key write queue is empty. At that cycle
-``scan_eligible`` is loaded, the abort-start descriptor is queued, the fence
-is released and the TMF's inbound queue is released.
+descriptor mux) and every key write queue and the spill queue are empty. At
+that cycle ``scan_eligible`` is loaded, the abort-start descriptor is queued,
+the fence is released and the TMF's inbound queue is released.
 
 The fetch holds the TMF's inbound queue from the moment it fetches the TMF
 until the scan starts, and other queues keep flowing. This keeps one command
@@ -330,7 +331,7 @@ Signal                     Meaning
 ========================== ========================================================
 alloc_idle                 No command between parser and banks, every command
                            descriptor accepted by the descriptor mux, and every
-                           key write queue empty
+                           key write queue and the spill queue empty
 cpl_lookup_*               From the poster's pin register, combinational: tag and
                            data-committed flag of a task completion. The body
                            SRAM samples at the next edge
