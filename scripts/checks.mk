@@ -134,3 +134,31 @@ keyqueue: $(KEYQUEUE_BENCH) $(KEYQUEUE_BENCH_14)
 	$(call keyqueue_run,$(KEYQUEUE_BENCH),bank0_latency40,+keyqueue_bank0 +keyqueue_latency=40); \
 	$(call keyqueue_run,$(KEYQUEUE_BENCH_14),banks14_bank0_latency100,+keyqueue_bank0 +keyqueue_latency=100); \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Command and response rate at several read latencies
+# ----------------------------------------------------------------------------
+
+# The workload run at fixed read latencies from 2 to 100 cycles, three seeds
+# each; every interval must be at most RATE_LIMIT cycles
+RATE_LATENCIES ?= 2 10 40 100
+RATE_SEEDS     ?= 1 2 3
+RATE_LIMIT     ?= 8.0
+
+.PHONY: rate
+
+rate: $(KEYQUEUE_BENCH)
+	status=0; \
+	for latency in $(RATE_LATENCIES); do \
+	  for seed in $(RATE_SEEDS); do \
+	    log=$(KEYQUEUE_BUILD)/rate_$${latency}_$${seed}.log; \
+	    $(KEYQUEUE_BENCH) +test=workload +workload_latency=$$latency +seed=$$seed +period_ns=0.833 > $$log 2>&1 || status=1; \
+	    grep -q '^BENCH PASS' $$log || status=1; \
+	    figures=$$(awk '$$1 == "FIGURE" && $$2 ~ /interval/ { printf "%s %s  ", $$2, $$3 }' $$log); \
+	    echo "rate: latency $$latency, seed $$seed: $$figures"; \
+	    test -n "$$figures" || status=1; \
+	    awk -v limit=$(RATE_LIMIT) '$$1 == "FIGURE" && $$2 ~ /interval/ && $$3 > limit { bad = 1 } END { exit bad }' $$log || status=1; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "rate: an interval is over $(RATE_LIMIT) cycles or a run failed"; fi; \
+	exit $$status

@@ -450,11 +450,14 @@ module test_program
   task automatic test_workload();
     longint window_start;
     int     scans;
+    int     latency;
     real    command_interval;
     real    response_interval;
     quiet_bus();
-    rlat_min = 100;
-    rlat_max = 100;
+    if (!$value$plusargs("workload_latency=%d", latency))
+      latency = 100;
+    rlat_min = latency;
+    rlat_max = latency;
     cpl_delay_min = 8;
     cpl_delay_max = 30;
     sense_pct = 0;
