@@ -2012,6 +2012,140 @@ module test_program
     end
   endtask
 
+  // D2: keys still in the spill queue when the next TMF arrives
+  localparam int SPILL_QUEUES   = 16;
+  localparam int SPILL_TMF_PAIR = 16;
+  localparam int SPILL_LUN      = 30;
+  localparam int SPILL_COMMANDS = 30;
+  localparam int SPILL_MARGIN   = 8;
+
+  // Bank 0 task of another LUN in a slot that the running scan passed
+  // SPILL_MARGIN cycles before, or in the lowest slot once the scan has ended
+  function automatic int spill_victim(int t);
+    int last;
+    last = 255;
+    if (ius[t].end_seen == NEVER) begin
+      last = int'(cycle - ius[t].start_seen) - SPILL_MARGIN;
+      if (last > 255)
+        last = 255;
+    end
+    for (int slot = last; slot >= 0; slot--)
+      if (tag_live.exists(slot)) begin
+        int s;
+        s = tag_live[slot];
+        if (ius[s].lun != SPILL_LUN && ius[s].due == NEVER && ius[s].drop_tmf < 0 && s != ftl_sending)
+          return s;
+      end
+    return -1;
+  endfunction
+
+  task automatic defect_spilled_keys();
+    int list [$];
+    int t1;
+    int t2;
+    int freed;
+    int allocated;
+    int waited;
+    int behind;
+    int marked;
+    int queue_depth;
+    quiet_bus();
+    sense_pct = 0;
+    drop_pct = 100;
+    ftl_hold = 1;
+    for (int q = 0; q < SPILL_QUEUES; q++)
+      setup_pair(q, 128, 64, 0, 128, 64, 0);
+    setup_pair(SPILL_TMF_PAIR, 8, 64, 0, 8, 64, 0);
+    cfg_sync();
+
+    // Every slot busy with held tasks of LUNs 0 to 29
+    for (int i = 0; i < TASK_SLOTS; i++)
+      void'(submit_command(i % SPILL_QUEUES, urange(0, SPILL_LUN - 1)));
+    for (int q = 0; q < SPILL_QUEUES; q++)
+      ring_iq(q);
+    waited = 0;
+    while (tag_live.size() < TASK_SLOTS && waited < 20 * TASK_SLOTS) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (tag_live.size() < TASK_SLOTS) begin
+      fail($sformatf("D2: %0d of %0d slots busy after %0d cycles", tag_live.size(), TASK_SLOTS, waited));
+      return;
+    end
+
+    // No command uses LUN 31, so the scan matches nothing and holds every key port
+    t1 = submit_tmf(SPILL_TMF_PAIR, 31, TMF_ABORT_TASK, int'(rand32() % 65536));
+    ring_iq(SPILL_TMF_PAIR);
+    wait_state(t1, ST_FETCHED, 3000, "D2 first scan");
+    if (ius[t1].start_seen == NEVER)
+      return;
+
+    // Commands of LUN 30 and a LUN RESET behind them
+    for (int i = 0; i < SPILL_COMMANDS; i++)
+      list.push_back(submit_command(i % SPILL_QUEUES, SPILL_LUN));
+    for (int q = 0; q < SPILL_QUEUES; q++)
+      ring_iq(q);
+    t2 = submit_tmf(SPILL_TMF_PAIR, SPILL_LUN, TMF_LUN_RESET, 0);
+    ring_iq(SPILL_TMF_PAIR);
+
+    // The FTL frees bank 0 slots behind the scan pointer, one ahead of the
+    // commands, so that every allocation lands behind the pointer and its
+    // key waits for the port
+    freed = 0;
+    allocated = 0;
+    waited = 0;
+    while (allocated < SPILL_COMMANDS && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      allocated = 0;
+      foreach (list[i])
+        if (ius[list[i]].desc_cycle != NEVER)
+          allocated++;
+      if (freed - allocated < 1 && freed < SPILL_COMMANDS) begin
+        int s;
+        s = spill_victim(t1);
+        if (s >= 0) begin
+          set_due(s, cycle);
+          freed++;
+        end
+      end
+    end
+    if (allocated < SPILL_COMMANDS)
+      fail($sformatf("D2: %0d of %0d commands allocated with slots freed", allocated, SPILL_COMMANDS));
+
+    // Keys beyond the bank queue can only be in the spill queue at the scan end
+    queue_depth = BANKS_DEFAULT < 8 ? 8 : 4;
+    behind = 0;
+    foreach (list[i])
+      if (ius[list[i]].tag < 256 && ius[list[i]].desc_cycle > ius[t1].start_seen &&
+          ius[list[i]].desc_cycle < ius[t1].end_seen)
+        behind++;
+    $display("note: D2: %0d keys allocated in bank 0 during the first scan, %0d fit the bank queue",
+             behind, queue_depth);
+    if (behind <= queue_depth)
+      fail($sformatf("D2: %0d keys allocated in bank 0 during the first scan, so none waited in the spill queue",
+                     behind));
+
+    wait_state(t2, ST_RESPONDED, 20000, "D2 LUN RESET");
+    ftl_hold = 0;
+    ftl_release_all(2 * TASK_SLOTS);
+    wait_idle(60000, "D2");
+
+    // Every LUN 30 task allocated before the LUN RESET scan is aborted
+    marked = 0;
+    foreach (list[i])
+      if (ius[list[i]].desc_cycle < ius[t2].start_seen) begin
+        marked++;
+        if (!ius[list[i]].resp_aborted)
+          fail($sformatf("D2: IU %0d (IQ %0d request %0d, tag %03h) allocated %0d cycles before the LUN RESET scan and not aborted",
+                         list[i], ius[list[i]].queue, ius[list[i]].request, ius[list[i]].tag,
+                         ius[t2].start_seen - ius[list[i]].desc_cycle));
+      end
+    if (ius[t2].resp_without + ius[t2].resp_with != marked)
+      fail($sformatf("D2: LUN RESET counts %0d and %0d, expected %0d marked tasks",
+                     ius[t2].resp_without, ius[t2].resp_with, marked));
+  endtask
+
   task automatic test_defects();
     quiet_bus();
     // Another test of the run may have ended with a reset, which stops the
@@ -2053,6 +2187,10 @@ module test_program
     sense_pct = 0;
     for (int round = 0; round < 5; round++)
       defect_double_irq(round);
+    drain("D4");
+
+    // D2: keys still in the spill queue at the next TMF
+    defect_spilled_keys();
   endtask
 
   // ==========================================================================
