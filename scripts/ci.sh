@@ -35,6 +35,8 @@ step bench make bench
 step mutants make mutants
 step room_proof make prove-room
 step room_proof_negative make prove-room-negative
+step spill_proof make prove-spill
+step spill_proof_negative make prove-spill-negative
 step retime make retime-check
 step retime_negative make retime-check-negative
 step keyqueue make keyqueue

@@ -1,5 +1,5 @@
 # ============================================================================
-# formal.mk : room reset proofs at full size
+# formal.mk : room reset and spill fence proofs at full size
 # ============================================================================
 
 FORMAL_BUILD  ?= build/formal
@@ -7,8 +7,9 @@ FORMAL_SOURCE  = tests/formal
 FORMAL_OUT     = $(abspath $(FORMAL_BUILD))
 
 ROOM_MUTANT    = $(FORMAL_BUILD)/resp_poster_room_mutant.sv
+SPILL_STALL    = $(FORMAL_BUILD)/bank_xbar_stall.sv
 
-.PHONY: prove-room prove-room-negative
+.PHONY: prove-room prove-room-negative prove-spill prove-spill-negative
 
 # $(call sby_run,file,task,folder,seconds): the outer limit backs up the
 # budget that each task sets in its .sby file
@@ -62,4 +63,36 @@ prove-room-negative: $(ROOM_MUTANT)
 	  test -f $(FORMAL_BUILD)/room_$$task/engine_0/trace.vcd || status=1; \
 	  echo "room_$$task: $$(grep -h 'DONE' $(FORMAL_BUILD)/room_$$task.log || echo 'no result')"; \
 	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Spill fence
+# ----------------------------------------------------------------------------
+
+prove-spill:
+	status=0; \
+	$(call sby_run,spill_fence.sby,prove,spill_prove,80) || status=1; \
+	$(call sby_run,spill_fence.sby,reach,spill_reach,140) || status=1; \
+	$(call sby_run,spill_fence.sby,prove_wide,spill_prove_wide,80) || status=1; \
+	$(call sby_run,spill_fence.sby,reach_wide,spill_reach_wide,140) || status=1; \
+	for run in spill_prove spill_reach spill_prove_wide spill_reach_wide; do \
+	  echo "$$run: $$(grep -h 'DONE' $(FORMAL_BUILD)/$$run.log || echo 'no result')"; \
+	done; \
+	exit $$status
+
+# The stalled copy differs from the RTL in the spill read alone, so the
+# spill queue never drains and the fence assertion must fail.
+$(SPILL_STALL): rtl/bank_xbar.sv
+	mkdir -p $(@D)
+	sed -e "s/= (spill_count != '0) & head_room;$$/= 1'b0;/" $< > $@.tmp
+	grep -q "^ *assign spill_read *= 1'b0;$$" $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^[<>]') = 2
+	mv $@.tmp $@
+
+prove-spill-negative: $(SPILL_STALL)
+	status=0; \
+	$(call sby_run,spill_fence.sby,stall,spill_stall,80) || status=1; \
+	grep -q 'failed assertion spill_fence\.fence ' $(FORMAL_BUILD)/spill_stall.log || status=1; \
+	test -f $(FORMAL_BUILD)/spill_stall/engine_0/trace.vcd || status=1; \
+	echo "spill_stall: $$(grep -h 'DONE' $(FORMAL_BUILD)/spill_stall.log || echo 'no result')"; \
 	exit $$status
