@@ -599,9 +599,12 @@ Without contention, the response write of a completion is presented on
 ``axi_awvalid`` 6 cycles after the completion's handshake on the completion
 link (limit 7). A TMF leaves the parser TMF_PARSE_DELAY cycles after the
 handshake of its IU's last AXI read beat, and its abort-end descriptor is
-valid at most 262 cycles after it leaves the parser. The engine sustains one
-command IU in and one response IU out every 8 cycles while scans run back to
-back.
+valid at most 262 cycles after it leaves the parser. With 16 busy IQs and
+a read latency of 100 cycles, the engine sustains one command IU in and one
+response IU out every 8 cycles while scans run back to back. At shorter read
+latencies it falls short: a command IU every 8.24 cycles at 2 cycles and up
+to 8.30 at 10, because the fetch grants at most one IU every 8 cycles and
+its CI write-back waits behind the response writes.
 
 8. Resets
 =========
@@ -636,8 +639,9 @@ engine.
 ============================================ ==================================
 Rule or limit                                Value
 ============================================ ==================================
-Read latency for one command IU every 8      Up to 100 cycles with 16 or more
-cycles                                       busy IQs; one read is in flight
+Read latency for one command IU every 8      100 cycles with 16 or more busy
+cycles                                       IQs (not met from 2 to 40 cycles,
+                                             section 7); one read is in flight
                                              per IQ, so one IQ alone gets one
                                              IU per read round trip
 TMF parse delay (TMF_PARSE_DELAY)            6 cycles, with the parser idle,

@@ -31,16 +31,16 @@ about 6,000 placed instances. BANKS = 6, the lowest value of its range, gives
 the placed count nearest 85,000, and keeps the block well inside what one
 sign-off run of ASAP7 fits.
 
-At BANKS = 6 the RTL holds 25,156 register bits. The poster holds 7,609 of
-them and the fetch 4,278, and their per-queue arrays (indices, room,
-coalescing counts and deadlines) alone hold 5,888. Each register bit costs a
-flop and an inverter, because the kit's scan flops have only an inverted
-output, and a hold multiplexer unless its enable is clock-gated. With the
-clock gates of section 6, synthesis gives 89,162 cells and the final layout
-115,549 placed instances, against 106,034 and 132,057 without them (on an
-earlier RTL with six register bits fewer). The
-rest of the gap to 85,000 lies in the per-queue state, which only a move of
-those arrays into SRAM would close.
+At BANKS = 6 the RTL holds 27,007 register bits. The poster holds 7,611 of
+them, the fetch 4,278, the crossbar's key write spill queue 1,577 and the
+AXI master's write-response tracking 164, and the per-queue arrays of the
+poster and the fetch (indices, room, coalescing counts and deadlines) alone
+hold 5,888. Each register bit costs a flop and an inverter, because the
+kit's scan flops have only an inverted output, and a hold multiplexer unless
+its enable is clock-gated. With the clock gates of section 6, synthesis
+gives 92,018 cells and the final layout 119,929 placed instances. The rest
+of the gap to 85,000 lies in the per-queue state and the spill queue, which
+only a move of those arrays into SRAM would close.
 
 2. Units
 ========
@@ -431,7 +431,7 @@ chains differ in length by up to a gate's register count.
 The pass-through's two clock gates are ICG cells behind the ``clock_gate``
 wrapper. Synthesis also gates the clock of every set of 12 or more register
 bits that share an enable, in place of a hold multiplexer at each bit: at
-BANKS = 6 that is 1,110 gates over 11,874 of the 25,156 register bits,
+BANKS = 6 that is 1,258 gates over 13,578 of the 27,007 register bits,
 mostly the per-queue indices, counts and deadlines of the poster and the
 fetch. Synthesis gates no register on a port path, so that the clock tree
 stage of section 8 can move each of them to a leaf near the mean arrival of

@@ -80,6 +80,10 @@ layout_019 place   placement     -53.4    -349      -6.4     n/a             n/a
 layout_019 cts     clock tree    -2.1     -4.5      14.5     n/a             n/a    17898
 layout_019 final   final         12.4     0         14.1     none            0      18098
 revb_008           respin        12.4     0         14.1     none            0      18098
+layout_020 place   placement     -82.6    -500      -6.1     n/a             n/a    18123
+layout_020 cts     clock tree    5.8      0         12.6     n/a             n/a    18879
+layout_020 final   final         11.4     0         13.9     none            0      19042
+revb_009           respin        11.4     0         13.9     none            0      19042
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -194,6 +198,14 @@ revb_008           respin        12.4     0         14.1     none            0  
 
 ``revb_008.rst``
     Revision B respun on layout_019 by the script of revb_006.
+
+``layout_020.rst``
+    The RTL of commit 649821e, which mends five defects seen at the ports,
+    with layout_019's scripts: 119,929 placed instances, placed at -82.6 ps.
+    The final layout of revision A.
+
+``revb_009.rst``
+    Revision B respun on layout_020 by the script of revb_006.
 
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.
