@@ -195,15 +195,10 @@ times shift paths through the block from the netlist and SPEF.
 
 Without the driving cell, the session that writes the slow view reads hold
 slacks that depend on the layout, since an ideal input edge comes sooner than
-the driving cell's. The worst is -1.5 ps on layout_019 (at the pass-through
-input ``pt_in_data[74]``), and was -3.1 ps on layout_018 (at
-``pt_in_data[459]``), +0.5 ps on layout_017, -7.6 ps on
-layout_016 (at ``pt_in_data[47]``), +6.8 ps on
-layout_015, +2.0 ps on layout_014, -7.1 ps on layout_012 and -10.3 ps on
-layout_011 (at the pass-through input ``pt_in_enable[28]``). Sign-off
-passes them with its driving cell. The chip
-must give the block's inputs the driver and wire delay that the hold checks
-of the views assume.
+the driving cell's. The worst is -4.5 ps on layout_020, at the pass-through
+input ``pt_in_data[142]``. Sign-off passes them with its driving cell. The
+chip must give the block's inputs the driver and wire delay that the hold
+checks of the views assume.
 
 7.3 Spare-cell map
 ------------------

@@ -274,7 +274,10 @@ revb_009           respin        11.4     0         13.9     none            0  
 ``signoff_revb_full008.rst``
     Whole sign-off of revision B on revb_008 (layout_019): SIGNOFF PASS,
     29 checks.
-    ``signoff.csv`` holds the recorded figures of full023 and revb_full008.
+
+``signoff_full024.rst``
+    Whole sign-off of layout_020: SIGNOFF PASS, 28 checks, setup +10.4 ps,
+    hold +13.7 ps, power 140.9 mW.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
