@@ -2041,6 +2041,7 @@ module test_program
 
   task automatic defect_spilled_keys();
     int list [$];
+    int earlier [$];
     int t1;
     int t2;
     int freed;
@@ -2131,16 +2132,13 @@ module test_program
     ftl_release_all(2 * TASK_SLOTS);
     wait_idle(60000, "D2");
 
-    // Every LUN 30 task allocated before the LUN RESET scan is aborted
-    marked = 0;
+    // Every LUN 30 task allocated before the LUN RESET scan is marked
+    earlier.delete();
     foreach (list[i])
-      if (ius[list[i]].desc_cycle < ius[t2].start_seen) begin
-        marked++;
-        if (!ius[list[i]].resp_aborted)
-          fail($sformatf("D2: IU %0d (IQ %0d request %0d, tag %03h) allocated %0d cycles before the LUN RESET scan and not aborted",
-                         list[i], ius[list[i]].queue, ius[list[i]].request, ius[list[i]].tag,
-                         ius[t2].start_seen - ius[list[i]].desc_cycle));
-      end
+      if (ius[list[i]].desc_cycle < ius[t2].start_seen)
+        earlier.push_back(list[i]);
+    marked = earlier.size();
+    expect_aborted(earlier, 1, "D2: allocated before the LUN RESET scan");
     if (ius[t2].resp_without + ius[t2].resp_with != marked)
       fail($sformatf("D2: LUN RESET counts %0d and %0d, expected %0d marked tasks",
                      ius[t2].resp_without, ius[t2].resp_with, marked));
