@@ -279,6 +279,11 @@ revb_009           respin        11.4     0         13.9     none            0  
     Whole sign-off of layout_020: SIGNOFF PASS, 28 checks, setup +10.4 ps,
     hold +13.7 ps, power 140.9 mW.
 
+``signoff_revb_full009.rst``
+    Whole sign-off of revision B on revb_009 (layout_020): SIGNOFF PASS,
+    29 checks.
+    ``signoff.csv`` holds the recorded figures of full024 and revb_full009.
+
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the
     RTL with the fetch and poster fixes and the layout_004 scripts: 128,228

@@ -12,9 +12,9 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: revision A, layout_019 (commit e074420): SIGNOFF PASS, 28 checks, run `full023`.
-Revision B, respun on layout_019 from spare cells (revb_008): SIGNOFF PASS, 29 checks,
-run `revb_full008`; its GDS differs from revision A's only in metal and via
+**Status: revision A, layout_020 (RTL of commit 649821e): SIGNOFF PASS, 28 checks, run `full024`.
+Revision B, respun on layout_020 from spare cells (revb_009): SIGNOFF PASS, 29 checks,
+run `revb_full009`; its GDS differs from revision A's only in metal and via
 layers.** The open items are listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
@@ -39,132 +39,174 @@ changes followed:
   the placed timing reports (commit e074420, checked by `make
   retime-check`, which proves five of the modules equal to their copies
   from e309f4e; `runs/placed_sums.rst`).
+- configuration packets held until the counts of the completions ahead of
+  them have landed, and OQ context word 3's upper bits written, for the
+  failing testbench cases D3 and D5 (commit 123d36c);
+- interrupts counted at the write response of the PI write-back, with at
+  most 32 writes awaiting their response, and one interrupt per response,
+  for the failing cases D1 and D4 (commit 461a46f);
+- a key write spill queue of 32 entries and free slots offered ahead of the
+  scan pointer, for the failing forms of the key write queue run with every
+  free slot in one bank (commit d061f62).
 
-Layouts 016 to 018 change no RTL; layout_019 is the RTL of e074420 with
-layout_018's scripts. Synthesis gates the clock of every enable shared by
-12 register bits or more in place of a hold multiplexer at each bit, except
-on the registers of port paths (1,110 gates over 11,874 bits). The scan
-chains keep each gate's registers together, which halved the hold buffers
-(5,963 on layout_018 against 11,953 on layout_016), and the placed instances fell from
-132,057 without gates to 121,718 on layout_016, 115,139 on layout_018 and
-115,549 on layout_019 (`runs/layout_016.rst`, `runs/layout_017.rst`,
-`runs/layout_018.rst`, `runs/layout_019.rst`).
+The retime check applies these three mends to its reference copies
+(`tests/retime/mends.patch`), so it still checks the splits and sums alone.
+
+Layouts 016 to 018 change no RTL; layout_019 is the RTL of e074420 and
+layout_020 that of 649821e, both with layout_018's scripts. Synthesis gates
+the clock of every enable shared by 12 register bits or more in place of a
+hold multiplexer at each bit, except on the registers of port paths (1,258
+gates over 13,578 bits on layout_020). The scan chains keep each gate's
+registers together, which halved the hold buffers (5,963 on layout_018
+against 11,953 on layout_016; 5,599 on layout_020), and the placed instances
+fell from 132,057 without gates to 115,549 on layout_019; the mends bring
+them to 119,929 on layout_020 (`runs/layout_016.rst` to
+`runs/layout_020.rst`).
 
 The outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052
 2.160 to 339.066 170.370 um (623 rows of 6,241 sites).
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. `full023` is a
-whole `signoff run` of layout_019 from a clean checkout of commit e074420
-(`runs/signoff_full023.rst`), and `revb_full008` the whole sign-off of
-revision B's respin of it (`runs/signoff_revb_full008.rst`); `layout_019`
-and `revb_008` are the flow's own runs (`runs/layout_019.rst`,
-`runs/revb_008.rst`) from the same checkout, and `placed_sums` the placed
-draws at seven densities (`runs/placed_sums.rst`). The commits after
-e074420 change no layout, only records.
+Each figure names the commit and the run that produced it. `layout_020` and
+`revb_009` are the flow's own runs from a clean checkout of commit 649821e
+(`runs/layout_020.rst`, `runs/revb_009.rst`). `full024` is a whole `signoff
+run` of layout_020 from a clean checkout of commit 3ee0412, whose RTL is
+that of 649821e and whose testbench adds case D2
+(`runs/signoff_full024.rst`). Commit 2a28c6e makes case D2 check the
+marked tasks by each revision's own rule; at that commit the sign-off's
+bench, coverage and mutant checks of revision A gave the same figures (run
+`bench_2a28c6e`), and `revb_full009` is the whole sign-off of revision B's
+respin from a checkout of it (`runs/signoff_revb_full009.rst`).
+`placed_sums` holds the placed draws of layout_019's RTL at seven densities
+(`runs/placed_sums.rst`). The commits after 2a28c6e change no layout and no
+testbench run of the sign-off, only records and documents.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | e074420, full023 |
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +15.7 ps func, +320.2 ps shift | e074420, full023 |
-| Hold at SS, TT and FF | WNS >= 0 | +13.4 ps (FF), +29.4 ps at SS | e074420, full023 |
-| Clock slew at TT | 60 ps | 49.3 ps | e074420, full023 |
-| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 22.9 ps | e074420, full023 |
-| Port spread on the routed layout, own check | 30 ps | 22.2 ps slow, 12.9 ps fast | e074420, layout_019 |
-| Static IR drop per rail | at most 3% | 2.27% at the bump points | e074420, full023 |
-| Power, workload at TT | (figure) | 140.9 mW (layout_018: 140.2 mW) | e074420, full023 |
-| Command IUs while scans run | one every 8 cycles | 7.95 cycles | e074420, full023 |
-| Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.73 cycles (9.04 with 4-entry key write queues) | e074420, `make keyqueue`; 8827e5a for 9.04 |
-| Response IUs while scans run | one every 8 cycles | 7.74 cycles | e074420, full023 |
-| Completion to response write | at most 7 cycles | 6 cycles | e074420, full023 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | e074420, full023 |
-| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | e074420, full023 |
-| Mutants caught | at least 85% | 96.7%, control 100%; the survivor is the one that the room reset proof covers | e074420, full023; `make prove-room` |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.6% | e074420, full023 |
-| Placed instances with spares | about 85,000 | 115,549 at BANKS = 6 (115,139 on layout_018, 132,057 before clock gating), **over** | e074420, layout_019 |
-| Placed setup at SS before the tree | about -42 ps | -53.4 ps, TNS -349 ps, on layout_019 (density 0.62); mean -76.1 ps over seven densities, against -153.2 ps for layout_018's RTL; **over** | e074420, layout_019 and placed_sums |
-| Synthesized cells | at most 1.5 x 170,000 | 89,143 (sign-off's count) | e074420, full023 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | e074420, layout_019 |
-| SLVT share of cells | at most 32% | 5.2% | e074420, layout_019 |
-| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 62.5% at the first placement | e074420, layout_019 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.17% final, 20.7 um, 85 clusters | e074420, layout_019 |
-| Router and DRC violations | 0 | 0 and 0 | e074420, full023 |
-| Revision B, at most 30 gates a change | metal only | 2 and 4 gates, 3 spare cells, 0 cells added, moved or resized | e074420, revb_008 |
-| Revision B's GDS against A's | metal and vias only | 362 shapes removed, 378 added, all metal or via | e074420, revb_008 |
-| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | e074420, revb_008 |
-| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +15.7 ps func at SS, hold +13.4 ps, frozen 7 of 7 | e074420, revb_full008 |
+| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 3ee0412, full024 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +10.4 ps func, +335.3 ps shift | 3ee0412, full024 |
+| Hold at SS, TT and FF | WNS >= 0 | +13.7 ps (FF), +20.8 ps at SS | 3ee0412, full024 |
+| Clock slew at TT | 60 ps | 52.6 ps | 3ee0412, full024 |
+| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 17.6 ps | 3ee0412, full024 |
+| Port spread on the routed layout, own check | 30 ps | 14.5 ps slow, 12.3 ps fast | 649821e, layout_020 |
+| Static IR drop per rail | at most 3% | 2.28% at the bump points | 3ee0412, full024 |
+| Power, workload at TT | (figure) | 140.9 mW (layout_019: 140.9 mW) | 3ee0412, full024 |
+| Command IUs while scans run back to back, 16 IQs, read latency 100 | one every 8 cycles | 7.88 cycles | 3ee0412, full024 |
+| Response IUs, same run | one every 8 cycles | 7.69 cycles | 3ee0412, full024 |
+| Command IUs, same conditions at read latencies 2, 10 and 40 | one every 8 cycles | 8.24, up to 8.30 and up to 8.01 cycles, **over** | a3fe7b1, `make rate` |
+| Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.73 cycles spread over the banks; every free slot in bank 0: 7.99 (latency 100), 7.95 (latency 40), 7.95 at BANKS = 14 | 3ee0412, `make keyqueue` |
+| Completion to response write | at most 7 cycles | 6 cycles | 3ee0412, full024 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | 3ee0412, full024 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 3ee0412, full024 |
+| Mutants caught | at least 85% | 96.7%, control 95.0%; the two survivors are covered by the room reset and spill proofs | 3ee0412, full024; `make prove-room`, `make prove-spill` |
+| Coverage, lines and branches | at least 90% | 99.5%, 98.4% | 3ee0412, full024 |
+| Placed instances with spares | about 85,000 | 119,929 at BANKS = 6 (layout_019: 115,549; 132,057 before clock gating), **over** | 649821e, layout_020 |
+| Placed setup at SS before the tree | about -42 ps | -82.6 ps, TNS -500 ps, on layout_020 (density 0.62; layout_019: -53.4 ps), **over** | 649821e, layout_020 |
+| Synthesized cells | at most 1.5 x 170,000 | 91,999 (sign-off's count) | 3ee0412, full024 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | 649821e, layout_020 |
+| SLVT share of cells | at most 32% | 5.3% | 649821e, layout_020 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 64.3% at the first placement | 649821e, layout_020 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.30% final, 20.3 um, 78 clusters | 649821e, layout_020 |
+| Router and DRC violations | 0 | 0 and 0 | 3ee0412, full024 |
+| Revision B, at most 30 gates a change | metal only | 2 and 3 gates, 3 spare cells, 0 cells added, moved or resized | 649821e, revb_009 |
+| Revision B's GDS against A's | metal and vias only | 500 shapes removed, 642 added, all metal or via | 649821e, revb_009 |
+| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | 649821e, revb_009 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +10.4 ps func at SS, hold +13.7 ps, frozen 7 of 7 | 2a28c6e, revb_full009 |
 
 ## Open items
 
-- Size: 115,549 placed instances against about 85,000, at the smallest
+- Size: 119,929 placed instances against about 85,000, at the smallest
   number of banks the plan allows (6). Clock gates from synthesis and scan
   chains that keep each gate's registers together took 16,918 instances off
-  layout_015's 132,057 on layout_018, and hold repair needs 6,201 buffers on
-  layout_019 (layout_015: 5,707). The rest is per-queue state: the poster's
-  and the fetch's per-queue arrays hold 5,888 of the 25,156 register bits,
-  and every register bit costs a flop and an inverter, because the kit's
-  scan flops have only an inverted output. Moving those arrays into SRAM
-  would be the next step. It changes the plan's memories, so it needs a new
-  RTL release and the same design review as the plan. Letting hold repair
-  use the HB delay cells was tried on layout_016 and not kept
+  layout_015's 132,057 on layout_018, and hold repair needs 5,599 buffers on
+  layout_020. The rest is state: the poster's and the fetch's per-queue
+  arrays hold 5,888 of the 27,007 register bits and the key write spill
+  queue 1,577, and every register bit costs a flop and an inverter, because
+  the kit's scan flops have only an inverted output. Moving those arrays
+  into SRAM would be the next step. It changes the plan's memories, so it
+  needs a new RTL release and the same design review as the plan. Letting
+  hold repair use the HB delay cells was tried on layout_016 and not kept
   (`runs/layout_016.rst`, section 4).
-- Placed setup before the tree: -53.4 ps at SS on layout_019 at the flow's
-  density (TNS -349 ps), against the aim of about -42 ps. Over seven
-  densities the mean is -76.1 ps (layout_018's RTL: -153.2 ps); one draw of
-  seven is within 5% of the period (-39.7 ps at 0.65) and two more within
-  6.5% (-50.7 and -53.4 ps); single draws scatter by about 50 ps
-  (`runs/placed_sums.rst`). The worst groups of the draws are counts and
-  sums that are still ripples (the poster's `free_count`, the consumed
-  count's kept sum, the fetch's 12 x 4 product), the synchronous reset's
-  tree, and paths of banks 3 to 5, whose state flops global placement puts
-  in the west half, up to 200 um from their SRAMs, while the plan puts them
-  at the x of their slice. Four placements that held the banks to their
-  SRAMs were worse: the poster or the fetch moved away instead, or global
-  placement ended far from converged (`runs/placed_sums.rst`, section 4); a floorplan that also places the
+- Placed setup before the tree: -82.6 ps at SS on layout_020 at the flow's
+  density (TNS -500 ps, 20 endpoints), against the aim of about -42 ps
+  (layout_019: -53.4 ps; its RTL's mean over seven densities -76.1 ps,
+  `runs/placed_sums.rst`). The worst paths are the coalescing unit's
+  round-robin choice of the next interrupt, the poster's write request
+  behind `axi_awready` into the AXI master's address register and the OQ
+  context SRAM's address, and the space check (`runs/layout_020.rst`).
+  Earlier draws also showed the ripple counts (the poster's `free_count`,
+  the consumed count's kept sum, the fetch's 12 x 4 product), the
+  synchronous reset's tree, and banks 3 to 5, whose state flops global
+  placement puts in the west half, up to 200 um from their SRAMs. Four
+  placements that held the banks to their SRAMs were worse
+  (`runs/placed_sums.rst`, section 4); a floorplan that also places the
   poster and the fetch is not done. Timing closes after the clock tree and
   at sign-off.
-- The scan chains are of unequal length, 1,508 to 1,817 flops on `clk`
-  (mean 1,662) on layout_019, because a clock gate's registers go whole
-  into one chain. The longest chain sets the shift time, 9% over equal
-  chains.
-- The session that writes the hand-off's slow timing view, whose inputs
-  have no driving cell, reads a hold miss of 1.46 ps at the pass-through
-  input `pt_in_data[74]` on layout_019 (PQI Engine Integration Notes,
-  section 7.2). Sign-off times the same ports with their driving cell.
+- The command rate misses one IU every 8 cycles at read latencies below
+  100 cycles (`make rate`, outside CI, fails): 8.24 cycles at 2, up to 8.30
+  at 10 and up to 8.01 at 40, with 16 IQs of 64-element rings and scans
+  back to back. The fetch grants at most one IU every 8 cycles, and the TMF
+  IUs take the rest at latency 2. From latency 5 on, the fetch's CI
+  write-back waits behind the poster's writes, which the AXI master serves
+  first (up to about 7,800 cycles in a scratch probe), so the host sees its
+  IQs full. A fetch that grants every 5 cycles and a turn for the CI
+  write-back after 16 cycles of waiting were tried in a scratch build: the
+  turn alone passed the key write queue run, the fetch change failed it
+  (8.36 cycles), and neither is in the RTL. The interface specification
+  states the shortfall (sections 7 and 9).
+- The hand-off's slow timing view session, whose inputs have no driving
+  cell, reads a hold miss of 4.53 ps at the pass-through input
+  `pt_in_data[142]` on layout_020 (PQI Engine Integration Notes, section
+  7.2). Sign-off times the same ports with their driving cell.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
   are not read, as the interface specification states. They are listed
   under `[[allow]]` in `signoff/pqi_engine.toml` with their reasons.
-- One mutant survives in sign-off's count (`resp_poster_room.sv:200`, the
-  reset of the OQ slack held off). The room reset proof (`make
-  prove-room`, `tests/formal/README.rst`) shows for all 64 queues that the
-  room flags equal the design's, and proves the two restart rules it rests
-  on in the poster. The reset at power-up is assumed, cycle 0 is not
-  compared, and the step from the room's output to the block's ports is
-  argued, not proved. Sign-off does not read the proof.
+- Two mutants survive in sign-off's count. `resp_poster_room.sv:200` (the
+  reset of the OQ slack held off) is covered by the room reset proof (`make
+  prove-room`, `tests/formal/README.rst`), which shows for all 64 queues
+  that the room flags equal the design's; the reset at power-up is assumed,
+  cycle 0 is not compared, and the step from the room's output to the
+  ports is argued, not proved. The control mutant `bank_xbar.sv:245`
+  (the spill queue's empty term of the fence condition held at 1) changes
+  no output of the crossbar: the spill proof (`make prove-spill`,
+  `tests/formal/README.rst`, section 8) shows at 6 and 14 banks that the
+  spill queue is empty whenever the other terms are set, under three
+  assumptions on the allocator that are read from its RTL, not proved.
+  Case D2 kills the neighbouring mutant of the bank queues' term. Sign-off
+  does not read the proofs.
+- Interrupt tracking: a write response of a PI write-back that arrives
+  after a word-2 write of its OQ is counted into the restarted queue and can
+  raise one interrupt with nothing new written. The coalescing unit relies
+  on counted write responses being at least two cycles apart, which holds
+  because each PI write-back follows its own response write; this is
+  reasoned, not tested. At most 32 writes await their write response and at
+  most 4 of them are PI write-backs of OQs with interrupts enabled, so a
+  write-response round trip beyond about 32 cycles lowers the response rate
+  of such OQs (interface specification, section 9).
+- The key write spill queue holds 32 entries against the 32 commands of one
+  scan at one command every 8 cycles; the most seen in scratch runs of the
+  one-bank form was 27. While a scan runs, descriptors carry other tags
+  than before the mend, since free slots ahead of the scan pointer go first.
+- Case D5 (OQ word 3's upper bits) shows the defect only with the
+  simulator's random start of the SRAM models, which its run enables
+  (`+verilator+rand+reset+2`).
 - The testbench makes a normal response of revision A wait for space only
   by a consumer index that steps back, since admission otherwise leaves
   every response its elements. The doorbell retry is tested that way.
-- The command interval has no margin on an ideal bus. With every ready
-  high and a fixed read latency of 2 cycles, the fetch took exactly one
-  command every 8.00 cycles without scans, and 8.04 to 8.21 cycles with
-  scans back to back, where the fence between scans costs the difference.
-  This was seen in scratch builds of the key write queue run and is not a
-  committed test. The committed runs use the workload's bus and pass.
 - The retime check compares the modules split after commit 4843746 (bank,
   poster, its coalescing, fetch) and the room accounting with their
-  earlier copies on random inputs, not by proof, and reaches the poster's
-  space arithmetic rarely, which its own SAT proof covers. The poster's
-  configuration and lookup outputs are compared only while their valid is
-  high. The rebuilt sums of commit e074420 are proved register by register
-  against e309f4e for five modules; the room, which gained a register, is
-  only compared on random inputs, and its reset proof carries the new
-  register's invariant.
-- The flow's own drop analysis, with its default activity, reads 2.95% VDD
-  and 2.13% VSS on layout_019 (3.38% and 3.22% on layout_015, before the
-  clock gates). Sign-off's drop check, with the workload's activity,
-  judges the drop.
+  earlier copies, with the later mends applied, on random inputs, not by
+  proof, and reaches the poster's space arithmetic rarely, which its own
+  SAT proof covers. The poster's configuration and lookup outputs are
+  compared only while their valid is high. The rebuilt sums of commit
+  e074420 are proved register by register against e309f4e for five
+  modules; the room, which gained a register, is only compared on random
+  inputs, and its reset proof carries the new register's invariant.
+- The flow's own drop analysis, with its default activity, reads 2.87% VDD
+  and 2.07% VSS on layout_020. Sign-off's drop check, with the workload's
+  activity, judges the drop.
 - The layout flow puts input port buffers back after the clock tree stage's
   repair and holds them dont_touch, moves registers far from their leaf
   buffer, and gives each SRAM clock pin a leaf of its own, because the
@@ -200,8 +242,10 @@ verdict SIGNOFF PASS counts as signed off.
 | `make scan-shift`, `xcheck`, `equiv`, `measure` | the project's own checks |
 | `make model` | the protocol models (outside CI) |
 | `make prove-room`, `prove-room-negative` | the room reset proof and its negative cases |
+| `make prove-spill`, `prove-spill-negative` | the proof that the spill queue's term of the fence never changes it, and its negative case |
 | `make retime-check`, `retime-check-negative` | the split registers against the release before, and planted faults |
-| `make keyqueue` | the key write queue run, outside the sign-off's twelve |
+| `make keyqueue` | the key write queue run, outside the sign-off's twelve: banks nearly full, and every free slot in bank 0 at BANKS = 6 and 14 |
+| `make rate` | the workload run at read latencies of 2, 10, 40 and 100 cycles (outside CI; fails, see the open items) |
 | `make signoff` | the whole flow and the full sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make revb-bench`, `revb`, `revb-check` | revision B: its testbench, the respin on revision A's routed database, and its layer, frozen and equivalence checks |
