@@ -295,3 +295,9 @@ revb_009           respin        11.4     0         13.9     none            0  
     empty home folder: 16 of 16 steps passed in about 26 minutes, revision
     B's bench, respin and checks included. The lock step is not applicable
     in such a clone. No record of its own.
+
+``ci_e79b0fb``
+    A dry run of ``.ci/run`` in a fresh clone of commit e79b0fb with an
+    empty home folder: 23 of 23 steps passed in about 45 minutes, the spill
+    proof, the key write queue run, revision B's bench, respin and checks
+    included. No record of its own.
