@@ -140,10 +140,20 @@ keyqueue: $(KEYQUEUE_BENCH) $(KEYQUEUE_BENCH_14)
 # ----------------------------------------------------------------------------
 
 # The workload run at fixed read latencies from 2 to 100 cycles, three seeds
-# each; every interval must be at most RATE_LIMIT cycles
-RATE_LATENCIES ?= 2 10 40 100
+# each. Each run measures two phases, small rings and an interrupt per
+# response, and fails by itself on an interval over RATE_LIMIT cycles.
+RATE_LATENCIES ?= 2 3 10 40 100
 RATE_SEEDS     ?= 1 2 3
 RATE_LIMIT     ?= 8.0
+
+# Phase lines end in "command X response Y cycles, N scans"
+rate_phases = awk -v limit=$(RATE_LIMIT) -v run="$(1)" ' \
+	  /^note: workload / && $$(NF-6) == "command" && $$NF == "scans" { \
+	    phase = $$0; sub(/^note: workload /, "", phase); sub(/: .*/, "", phase); \
+	    printf "rate: %s, %s: command %s response %s cycles\n", run, phase, $$(NF-5), $$(NF-3); \
+	    if ($$(NF-5) + 0 > limit || $$(NF-3) + 0 > limit) over = 1; \
+	    phases++ } \
+	  END { exit over || phases != 2 }' $(2)
 
 .PHONY: rate
 
@@ -152,12 +162,12 @@ rate: $(KEYQUEUE_BENCH)
 	for latency in $(RATE_LATENCIES); do \
 	  for seed in $(RATE_SEEDS); do \
 	    log=$(KEYQUEUE_BUILD)/rate_$${latency}_$${seed}.log; \
-	    $(KEYQUEUE_BENCH) +test=workload +workload_latency=$$latency +seed=$$seed +period_ns=0.833 > $$log 2>&1 || status=1; \
-	    grep -q '^BENCH PASS' $$log || status=1; \
-	    figures=$$(awk '$$1 == "FIGURE" && $$2 ~ /interval/ { printf "%s %s  ", $$2, $$3 }' $$log); \
-	    echo "rate: latency $$latency, seed $$seed: $$figures"; \
-	    test -n "$$figures" || status=1; \
-	    awk -v limit=$(RATE_LIMIT) '$$1 == "FIGURE" && $$2 ~ /interval/ && $$3 > limit { bad = 1 } END { exit bad }' $$log || status=1; \
+	    $(KEYQUEUE_BENCH) +test=workload +workload_latency=$$latency +workload_limit=$(RATE_LIMIT) \
+	      +seed=$$seed +period_ns=0.833 > $$log 2>&1 || status=1; \
+	    $(call rate_phases,latency $$latency seed $$seed,$$log) || status=1; \
+	    verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	    echo "rate: latency $$latency seed $$seed: $$verdict"; \
+	    test "$$verdict" = "BENCH PASS" || status=1; \
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "rate: an interval is over $(RATE_LIMIT) cycles or a run failed"; fi; \

@@ -392,21 +392,29 @@ module test_program
   localparam int WORKLOAD_LUN            = 31;
   localparam int WORKLOAD_WARM_UP        = 4000;
   localparam int WORKLOAD_WINDOW         = 20000;
+  localparam int WORKLOAD_IQ_SIZE        = 25;     // 24 IUs outstanding at most
+  localparam int WORKLOAD_OQ_SIZE        = 4096;
+  localparam int WORKLOAD_PHASES         = 2;
+  localparam int WORKLOAD_DRAIN          = 64 * TASK_SLOTS;
 
-  int workload_queues [$];
-  int workload_tmf_queues [$];
-  int workload_tmfs;
+  real workload_limit = 8.0;
+  int  workload_queues [$];
+  int  workload_tmf_queues [$];
+  int  workload_drawn [$];
+  int  workload_tmfs;
 
-  // Rings kept fed, and ABORT TASK TMFs on LUN 31, which no command uses
-  function automatic void workload_feed();
+  // Rings kept fed, and ABORT TASK TMFs on LUN 31, which no command uses.
+  // With keep_full the host fills every free element and rings at once,
+  // otherwise it adds a batch whenever few IUs are left to fetch.
+  function automatic void workload_feed(bit keep_full = 0);
     foreach (workload_queues[i]) begin
       int q;
       int added;
       q = workload_queues[i];
-      if (iq_expect[q].size() >= WORKLOAD_QUEUED)
+      if (!keep_full && iq_expect[q].size() >= WORKLOAD_QUEUED)
         continue;
       added = 0;
-      while (added < WORKLOAD_BATCH && submit_command(q, urange(0, WORKLOAD_LUN - 1)) >= 0)
+      while ((keep_full || added < WORKLOAD_BATCH) && submit_command(q, urange(0, WORKLOAD_LUN - 1)) >= 0)
         added++;
       if (added > 0)
         ring_iq(q);
@@ -424,49 +432,52 @@ module test_program
     end
   endfunction
 
-  // Queues drawn from the seed
-  task automatic draw_workload_queues(int oq_size);
+  // Queues drawn from the seed, none of them drawn before
+  task automatic draw_workload_queues(int iq_size, int oq_size, int coalesce, int timeout, bit irq_enable);
+    workload_queues.delete();
+    workload_tmf_queues.delete();
     while (workload_queues.size() + workload_tmf_queues.size() < WORKLOAD_COMMAND_QUEUES + WORKLOAD_TMF_QUEUES) begin
       int q;
       bit taken;
       q = urange(0, NQ - 1);
       taken = 0;
-      foreach (workload_queues[i])
-        taken |= workload_queues[i] == q;
-      foreach (workload_tmf_queues[i])
-        taken |= workload_tmf_queues[i] == q;
+      foreach (workload_drawn[i])
+        taken |= workload_drawn[i] == q;
       if (taken)
         continue;
+      workload_drawn.push_back(q);
       if (workload_queues.size() < WORKLOAD_COMMAND_QUEUES)
         workload_queues.push_back(q);
       else
         workload_tmf_queues.push_back(q);
-      setup_pair(q, 64, 64, 0, oq_size, 64, 0, 8, 600, 1);
+      setup_pair(q, iq_size, 64, 0, oq_size, 64, 0, coalesce, timeout, irq_enable);
     end
     cfg_sync();
   endtask
 
-  // Throughput with scans back to back, at a read latency of 100 cycles
-  task automatic test_workload();
+  function automatic int workload_interrupts();
+    int total;
+    total = 0;
+    foreach (workload_queues[i])
+      total += oq_irqs[workload_queues[i]];
+    foreach (workload_tmf_queues[i])
+      total += oq_irqs[workload_tmf_queues[i]];
+    return total;
+  endfunction
+
+  // One phase on queue pairs of its own: warm-up and measured window
+  task automatic workload_phase(string name, bit irq_enable, int write_min, int write_max,
+                                output real command_interval, output real response_interval);
     longint window_start;
     int     scans;
-    int     latency;
-    real    command_interval;
-    real    response_interval;
-    quiet_bus();
-    if (!$value$plusargs("workload_latency=%d", latency))
-      latency = 100;
-    rlat_min = latency;
-    rlat_max = latency;
-    cpl_delay_min = 8;
-    cpl_delay_max = 30;
-    sense_pct = 0;
-    ftl_in_order = 1;
-    draw_workload_queues(64);
+    int     interrupts;
+    blat_min = write_min;
+    blat_max = write_max;
+    draw_workload_queues(WORKLOAD_IQ_SIZE, WORKLOAD_OQ_SIZE, 1, 0, irq_enable);
 
     repeat (WORKLOAD_WARM_UP) begin
       @(posedge clk);
-      workload_feed();
+      workload_feed(1);
     end
 
     // Measured window
@@ -474,24 +485,85 @@ module test_program
     response_times.delete();
     window_start = cycle;
     scans = scan_count;
+    interrupts = workload_interrupts();
     measuring = 1;
     repeat (WORKLOAD_WINDOW) begin
       @(posedge clk);
-      workload_feed();
+      workload_feed(1);
     end
     measuring = 0;
     scans = scan_count - scans;
-    if (command_times.size() == 0 || response_times.size() == 0) begin
-      fail($sformatf("workload: %0d commands and %0d responses in the window",
-                     command_times.size(), response_times.size()));
-    end else begin
-      command_interval  = real'(cycle - window_start) / real'(command_times.size());
-      response_interval = real'(cycle - window_start) / real'(response_times.size());
-      $display("FIGURE command_interval_cycles %0.2f", command_interval);
-      $display("FIGURE response_interval_cycles %0.2f", response_interval);
+    interrupts = workload_interrupts() - interrupts;
+
+    // An empty window fails and reads as one IU in the window
+    command_interval  = real'(cycle - window_start) / real'(command_times.size() > 0 ? command_times.size() : 1);
+    response_interval = real'(cycle - window_start) / real'(response_times.size() > 0 ? response_times.size() : 1);
+    if (command_times.size() == 0 || response_times.size() == 0)
+      fail($sformatf("workload %s: %0d commands and %0d responses in the window",
+                     name, command_times.size(), response_times.size()));
+    $display("note: workload %s: read latency %0d, write latency %0d to %0d, %0d interrupts, %0d commands and %0d responses in %0d cycles, command %0.2f response %0.2f cycles, %0d scans",
+             name, rlat_min, write_min, write_max, interrupts, command_times.size(), response_times.size(),
+             cycle - window_start, command_interval, response_interval, scans);
+  endtask
+
+  // Command and response rate while scans run back to back, first on small
+  // rings with interrupts off, then with an interrupt per response behind
+  // slow write responses
+  task automatic test_workload();
+    string names [WORKLOAD_PHASES];
+    real   command_interval [WORKLOAD_PHASES];
+    real   response_interval [WORKLOAD_PHASES];
+    real   command_worst;
+    real   response_worst;
+    string text;
+    int    latency;
+    int    write_latency;
+    latency = 100;
+    write_latency = 100;
+    void'($value$plusargs("workload_latency=%d", latency));
+    void'($value$plusargs("workload_write_latency=%d", write_latency));
+    if ($value$plusargs("workload_limit=%s", text))
+      workload_limit = text.atoreal();
+    quiet_bus();
+    rlat_min = latency;
+    rlat_max = latency;
+    cpl_delay_min = 8;
+    cpl_delay_max = 30;
+    sense_pct = 0;
+    ftl_in_order = 1;
+
+    names[0] = "small rings";
+    workload_phase(names[0], 0, 1, 10, command_interval[0], response_interval[0]);
+
+    // Drain, then take the first phase's pairs out of the fetch. Behind slow
+    // write responses every task slot can still be busy at the end of a
+    // window, so the drain is given far longer than at the end of a test.
+    wait_idle(WORKLOAD_DRAIN, {"workload ", names[0]});
+    foreach (workload_queues[i])
+      disable_pair(workload_queues[i]);
+    foreach (workload_tmf_queues[i])
+      disable_pair(workload_tmf_queues[i]);
+    cfg_sync();
+
+    names[1] = "interrupt per response";
+    workload_phase(names[1], 1, write_latency, write_latency, command_interval[1], response_interval[1]);
+    wait_idle(WORKLOAD_DRAIN, {"workload ", names[1]});
+
+    // Worse phase
+    command_worst = 0.0;
+    response_worst = 0.0;
+    foreach (names[p]) begin
+      if (command_interval[p] > command_worst)
+        command_worst = command_interval[p];
+      if (response_interval[p] > response_worst)
+        response_worst = response_interval[p];
     end
-    $display("note: workload: %0d cycles, %0d scans, %0d commands and %0d responses measured",
-             cycle - window_start, scans, command_times.size(), response_times.size());
+    $display("FIGURE command_interval_cycles %0.2f", command_worst);
+    $display("FIGURE response_interval_cycles %0.2f", response_worst);
+    foreach (names[p])
+      if (command_interval[p] > workload_limit || response_interval[p] > workload_limit)
+        fail($sformatf("workload %s: command %0.2f and response %0.2f cycles, limit %0.2f",
+                       names[p], command_interval[p], response_interval[p], workload_limit));
   endtask
 
   // No contention: completion to response write, and TMF parse to scan end
@@ -2488,7 +2560,7 @@ module test_program
     rlat_max = latency;
     sense_pct = 0;
     ftl_hold = 1;
-    draw_workload_queues(256);
+    draw_workload_queues(64, 256, 8, 600, 1);
 
     // Fill up to 48 free slots
     waited = 0;
