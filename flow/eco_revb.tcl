@@ -309,6 +309,28 @@ if {"reserve" in $changes} {
   set change  reserve
   set anchors [concat [list $enable_register $room_register] [lmap load [concat $enable_loads $enable_true_loads] {lindex $load 0}]]
   set room_n  [sensed $room_register 1 $anchors room_n]
+
+  # The room register's output also carries its scan hop, which can run for
+  # tens of microns and slows the register into the space check. Far scan
+  # inputs move behind a spare buffer beside the register.
+  set far_scan {}
+  lassign [centre $room_register] room_x room_y
+  foreach iterm [$room_n getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "SI"} continue
+    lassign [centre [$iterm getInst]] x y
+    if {abs($x - $room_x) + abs($y - $room_y) > 10 * $::dbu} { lappend far_scan [$iterm getInst] }
+  }
+  if {[llength $far_scan]} {
+    set buffer [take_spare BUFx2_ASAP7_75t_R [list $room_register]]
+    set scan_net [new_net room_scan]
+    repin $buffer A $room_n
+    repin $buffer Y $scan_net
+    foreach inst $far_scan {
+      puts "eco: scan input of [$inst getName] moves behind [$buffer getName]"
+      repin $inst SI $scan_net
+    }
+  }
+
   set gate [take_spare NOR2x1_ASAP7_75t_R $anchors]
   set space_net [new_net space_room]
   repin $gate A $enable_output
