@@ -140,11 +140,14 @@ keyqueue: $(KEYQUEUE_BENCH) $(KEYQUEUE_BENCH_14)
 # ----------------------------------------------------------------------------
 
 # The workload run at fixed read latencies from 2 to 100 cycles, three seeds
-# each. Each run measures two phases, small rings and an interrupt per
+# each, then at read latency 100 with smaller IQ rings and with slower write
+# responses. Each run measures two phases, small rings and an interrupt per
 # response, and fails by itself on an interval over RATE_LIMIT cycles.
-RATE_LATENCIES ?= 2 3 10 40 100
-RATE_SEEDS     ?= 1 2 3
-RATE_LIMIT     ?= 8.0
+RATE_LATENCIES       ?= 2 3 10 40 100
+RATE_SEEDS           ?= 1 2 3
+RATE_IQ_SIZES        ?= 7
+RATE_WRITE_LATENCIES ?= 200
+RATE_LIMIT           ?= 8.0
 
 # Phase lines end in "command X response Y cycles, N scans"
 rate_phases = awk -v limit=$(RATE_LIMIT) -v run="$(1)" ' \
@@ -155,20 +158,28 @@ rate_phases = awk -v limit=$(RATE_LIMIT) -v run="$(1)" ' \
 	    phases++ } \
 	  END { exit over || phases != 2 }' $(2)
 
+# $(call rate_run,name,plusargs): one workload run, its phases and verdict
+rate_run = log=$(KEYQUEUE_BUILD)/rate_$(1).log; \
+	$(KEYQUEUE_BENCH) +test=workload $(2) +workload_limit=$(RATE_LIMIT) +period_ns=0.833 > $$log 2>&1 || status=1; \
+	$(call rate_phases,$(subst _, ,$(1)),$$log) || status=1; \
+	verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	echo "rate: $(subst _, ,$(1)): $$verdict"; \
+	test "$$verdict" = "BENCH PASS" || status=1
+
 .PHONY: rate
 
 rate: $(KEYQUEUE_BENCH)
 	status=0; \
 	for latency in $(RATE_LATENCIES); do \
 	  for seed in $(RATE_SEEDS); do \
-	    log=$(KEYQUEUE_BUILD)/rate_$${latency}_$${seed}.log; \
-	    $(KEYQUEUE_BENCH) +test=workload +workload_latency=$$latency +workload_limit=$(RATE_LIMIT) \
-	      +seed=$$seed +period_ns=0.833 > $$log 2>&1 || status=1; \
-	    $(call rate_phases,latency $$latency seed $$seed,$$log) || status=1; \
-	    verdict=$$(grep -v '^- ' $$log | tail -n 1); \
-	    echo "rate: latency $$latency seed $$seed: $$verdict"; \
-	    test "$$verdict" = "BENCH PASS" || status=1; \
+	    $(call rate_run,latency_$${latency}_seed_$${seed},+workload_latency=$$latency +seed=$$seed); \
 	  done; \
+	done; \
+	for size in $(RATE_IQ_SIZES); do \
+	  $(call rate_run,rings_of_$${size},+workload_iq_size=$$size +seed=1); \
+	done; \
+	for latency in $(RATE_WRITE_LATENCIES); do \
+	  $(call rate_run,write_latency_$${latency},+workload_write_latency=$$latency +seed=1); \
 	done; \
 	if [ $$status -ne 0 ]; then echo "rate: an interval is over $(RATE_LIMIT) cycles or a run failed"; fi; \
 	exit $$status

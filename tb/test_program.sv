@@ -392,12 +392,12 @@ module test_program
   localparam int WORKLOAD_LUN            = 31;
   localparam int WORKLOAD_WARM_UP        = 4000;
   localparam int WORKLOAD_WINDOW         = 20000;
-  localparam int WORKLOAD_IQ_SIZE        = 25;     // 24 IUs outstanding at most
   localparam int WORKLOAD_OQ_SIZE        = 4096;
   localparam int WORKLOAD_PHASES         = 2;
   localparam int WORKLOAD_DRAIN          = 64 * TASK_SLOTS;
 
   real workload_limit = 8.0;
+  int  workload_iq_size = 25;     // 24 IUs outstanding at most
   int  workload_queues [$];
   int  workload_tmf_queues [$];
   int  workload_drawn [$];
@@ -473,7 +473,7 @@ module test_program
     int     interrupts;
     blat_min = write_min;
     blat_max = write_max;
-    draw_workload_queues(WORKLOAD_IQ_SIZE, WORKLOAD_OQ_SIZE, 1, 0, irq_enable);
+    draw_workload_queues(workload_iq_size, WORKLOAD_OQ_SIZE, 1, 0, irq_enable);
 
     repeat (WORKLOAD_WARM_UP) begin
       @(posedge clk);
@@ -501,8 +501,8 @@ module test_program
     if (command_times.size() == 0 || response_times.size() == 0)
       fail($sformatf("workload %s: %0d commands and %0d responses in the window",
                      name, command_times.size(), response_times.size()));
-    $display("note: workload %s: read latency %0d, write latency %0d to %0d, %0d interrupts, %0d commands and %0d responses in %0d cycles, command %0.2f response %0.2f cycles, %0d scans",
-             name, rlat_min, write_min, write_max, interrupts, command_times.size(), response_times.size(),
+    $display("note: workload %s: read latency %0d, IQ rings of %0d, write latency %0d to %0d, %0d interrupts, %0d commands and %0d responses in %0d cycles, command %0.2f response %0.2f cycles, %0d scans",
+             name, rlat_min, workload_iq_size, write_min, write_max, interrupts, command_times.size(), response_times.size(),
              cycle - window_start, command_interval, response_interval, scans);
   endtask
 
@@ -522,6 +522,7 @@ module test_program
     write_latency = 100;
     void'($value$plusargs("workload_latency=%d", latency));
     void'($value$plusargs("workload_write_latency=%d", write_latency));
+    void'($value$plusargs("workload_iq_size=%d", workload_iq_size));
     if ($value$plusargs("workload_limit=%s", text))
       workload_limit = text.atoreal();
     quiet_bus();
