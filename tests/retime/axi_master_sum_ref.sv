@@ -84,8 +84,9 @@ module axi_master_sum_ref #(
 );
 
   localparam int ORDER_DEPTH = 4;
-  localparam int TRACK_DEPTH = 4;
-  localparam int OPEN_LIMIT  = 32;
+  localparam int TRACK_DEPTH = 32;
+  localparam int TRACK_W     = $clog2(TRACK_DEPTH);
+  localparam int OPEN_LIMIT  = 63;
 
   // IDs are fixed at zero, so the bridge keeps every order
   assign axi_awid = '0;
@@ -233,15 +234,31 @@ module axi_master_sum_ref #(
   logic        track_full;
   logic        take_post;
   logic        take_fetch;
+  logic [4:0]  fetch_wait;
+  logic        fetch_turn;
+  logic        post_first;
+
+  // A CI write-back that has waited 16 cycles goes ahead of the poster's
+  // next write. Otherwise the poster can hold the address slot for thousands
+  // of cycles, and the host runs out of IQ elements.
+  assign fetch_turn = fetch_wait[4] & fetch_wr_valid;
+  assign post_first = post_wr_valid & ~fetch_turn;
 
   assign aw_free        = ~aw_valid | axi_awready;
-  assign post_wr_ready  = aw_free & ~order_full & ~open_full & ~(post_wr_track & track_full);
-  assign fetch_wr_ready = aw_free & ~order_full & ~open_full & ~post_wr_valid;
+  assign post_wr_ready  = aw_free & ~order_full & ~open_full & ~(post_wr_track & track_full) & ~fetch_turn;
+  assign fetch_wr_ready = aw_free & ~order_full & ~open_full & ~post_first;
 
   assign take_post        = post_wr_valid & post_wr_ready;
   assign take_fetch       = fetch_wr_valid & fetch_wr_ready;
   assign order_push       = take_post | take_fetch;
-  assign order_push_fetch = ~post_wr_valid;
+  assign order_push_fetch = ~post_first;
+
+  always_ff @(posedge clk) begin
+    if (rst | take_fetch | ~fetch_wr_valid)
+      fetch_wait <= '0;
+    else if (~fetch_wait[4])
+      fetch_wait <= fetch_wait + 5'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -252,8 +269,8 @@ module axi_master_sum_ref #(
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      aw_address <= post_wr_valid ? post_wr_address[63:5] : fetch_wr_address[63:5];
-      aw_len     <= post_wr_valid ? post_wr_len : fetch_wr_len;
+      aw_address <= post_first ? post_wr_address[63:5] : fetch_wr_address[63:5];
+      aw_len     <= post_first ? post_wr_len : fetch_wr_len;
     end
   end
 
@@ -311,21 +328,21 @@ module axi_master_sum_ref #(
   // arrives; with one ID they match in order. A tracked poster write keeps
   // its number and user bits until its own response. The open writes are
   // held below 64 so that numbers never alias.
-  logic [5:0]        write_number;
-  logic [5:0]        response_number;
-  logic [5:0]        open_writes;
-  logic [5:0]        track_number [TRACK_DEPTH];
-  logic [USER_W-1:0] track_user   [TRACK_DEPTH];
-  logic [1:0]        track_head;
-  logic [1:0]        track_tail;
-  logic [2:0]        track_count;
-  logic              track_push;
-  logic              track_pop;
+  logic [5:0]         write_number;
+  logic [5:0]         response_number;
+  logic [5:0]         open_writes;
+  logic [5:0]         track_number [TRACK_DEPTH];
+  logic [USER_W-1:0]  track_user   [TRACK_DEPTH];
+  logic [TRACK_W-1:0] track_head;
+  logic [TRACK_W-1:0] track_tail;
+  logic [TRACK_W:0]   track_count;
+  logic               track_push;
+  logic               track_pop;
 
   assign open_writes  = write_number - response_number;
-  assign track_full   = track_count == 3'(TRACK_DEPTH);
+  assign track_full   = track_count == (TRACK_W+1)'(TRACK_DEPTH);
   assign track_push   = take_post & post_wr_track;
-  assign track_pop    = b_valid & (track_count != 3'd0) & (track_number[track_head] == response_number);
+  assign track_pop    = b_valid & (track_count != '0) & (track_number[track_head] == response_number);
   assign post_b_valid = track_pop;
   assign post_b_user  = track_user[track_head];
 
@@ -352,13 +369,13 @@ module axi_master_sum_ref #(
       track_count <= '0;
     end else begin
       if (track_push)
-        track_tail <= track_tail + 2'd1;
+        track_tail <= track_tail + 1'b1;
       if (track_pop)
-        track_head <= track_head + 2'd1;
+        track_head <= track_head + 1'b1;
       if (track_push & ~track_pop)
-        track_count <= track_count + 3'd1;
+        track_count <= track_count + 1'b1;
       else if (track_pop & ~track_push)
-        track_count <= track_count - 3'd1;
+        track_count <= track_count - 1'b1;
     end
   end
 
