@@ -195,8 +195,8 @@ times shift paths through the block from the netlist and SPEF.
 
 Without the driving cell, the session that writes the slow view reads hold
 slacks that depend on the layout, since an ideal input edge comes sooner than
-the driving cell's. The worst is -4.5 ps on layout_020, at the pass-through
-input ``pt_in_data[142]``. Sign-off passes them with its driving cell. The
+the driving cell's. The worst is -11.4 ps on layout_021, at the pass-through
+input ``pt_in_enable[4]``. Sign-off passes them with its driving cell. The
 chip must give the block's inputs the driver and wire delay that the hold
 checks of the views assume.
 

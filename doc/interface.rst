@@ -599,12 +599,21 @@ Without contention, the response write of a completion is presented on
 ``axi_awvalid`` 6 cycles after the completion's handshake on the completion
 link (limit 7). A TMF leaves the parser TMF_PARSE_DELAY cycles after the
 handshake of its IU's last AXI read beat, and its abort-end descriptor is
-valid at most 262 cycles after it leaves the parser. With 16 busy IQs and
-a read latency of 100 cycles, the engine sustains one command IU in and one
-response IU out every 8 cycles while scans run back to back. At shorter read
-latencies it falls short: a command IU every 8.24 cycles at 2 cycles and up
-to 8.30 at 10, because the fetch grants at most one IU every 8 cycles and
-its CI write-back waits behind the response writes.
+valid at most 262 cycles after it leaves the parser.
+
+With 16 busy IQs, scans back to back and a read latency from 3 to 100
+cycles, the engine sustains one command IU in and one response IU out every
+8 cycles. This holds with interrupts off or one interrupt per response, for
+write responses up to 200 cycles after a write's last data beat, and with 6
+or more commands outstanding on each IQ, counting elements that the CI
+write-back has not yet freed (rings of 7 elements kept full). The workload
+run measures it with rings of 25 elements.
+
+At a read latency of 2 cycles the command rate falls short, at one command
+IU every 8.24 cycles. The last read beat and the commit of one IU then fall
+in the cycles where the next grant would go, so the fetch grants one IU
+every 8 cycles and the TMF IUs take some of those grants. Above 100 cycles
+the rate falls with the read latency, since each IQ has one read in flight.
 
 8. Resets
 =========
@@ -639,11 +648,16 @@ engine.
 ============================================ ==================================
 Rule or limit                                Value
 ============================================ ==================================
-Read latency for one command IU every 8      100 cycles with 16 or more busy
-cycles                                       IQs (not met from 2 to 40 cycles,
+Read latency for one command IU every 8      3 to 100 cycles with 16 or more
+cycles                                       busy IQs (not met at 2 cycles,
                                              section 7); one read is in flight
                                              per IQ, so one IQ alone gets one
                                              IU per read round trip
+Write response latency for one response      Up to 200 cycles after the last
+IU every 8 cycles                            data beat, with interrupts on or
+                                             off
+Commands outstanding for one command IU      At least 6 on each of 16 busy
+every 8 cycles                               IQs, at read latency 100
 TMF parse delay (TMF_PARSE_DELAY)            6 cycles, with the parser idle,
                                              the TMF table not full and no
                                              other IU written to staging in
@@ -675,7 +689,7 @@ Disabled OQ                                  Has no room; its IQ is not
 Interrupt                                    Raised only after the write
                                              response of the PI write-back
                                              that it announces (5.5)
-Writes awaiting their write response         At most 32, and at most 4 of
+Writes awaiting their write response         At most 63, and at most 32 of
                                              them PI write-backs of OQs with
                                              interrupts enabled. A further
                                              write waits for a write response

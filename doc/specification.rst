@@ -31,16 +31,17 @@ about 6,000 placed instances. BANKS = 6, the lowest value of its range, gives
 the placed count nearest 85,000, and keeps the block well inside what one
 sign-off run of ASAP7 fits.
 
-At BANKS = 6 the RTL holds 27,007 register bits. The poster holds 7,611 of
+At BANKS = 6 the RTL holds 28,029 register bits. The poster holds 7,611 of
 them, the fetch 4,278, the crossbar's key write spill queue 1,577 and the
-AXI master's write-response tracking 164, and the per-queue arrays of the
+AXI master's write-response tracking 1,181, and the per-queue arrays of the
 poster and the fetch (indices, room, coalescing counts and deadlines) alone
 hold 5,888. Each register bit costs a flop and an inverter, because the
 kit's scan flops have only an inverted output, and a hold multiplexer unless
 its enable is clock-gated. With the clock gates of section 6, synthesis
-gives 92,018 cells and the final layout 119,929 placed instances. The rest
-of the gap to 85,000 lies in the per-queue state and the spill queue, which
-only a move of those arrays into SRAM would close.
+gives 94,226 cells and the final layout 124,188 placed instances. The rest
+of the gap to 85,000 lies in the per-queue state, the spill queue and the
+write-response tracking, which only a move of those arrays into SRAM would
+close.
 
 2. Units
 ========
@@ -386,16 +387,20 @@ post_b_valid, post_b_user  Registered write response of a tracked PI write-back,
 
 The AXI master gives the poster's write request priority, and its AW pin
 register takes a request in the cycle after it is raised, so that
-``axi_awvalid`` rises at edge 6 of the completion pipeline.
+``axi_awvalid`` rises at edge 6 of the completion pipeline. A CI write-back
+that has waited 16 cycles goes ahead of the poster's next write. Without
+that turn the poster can hold the address slot for thousands of cycles, and
+a host with small IQ rings runs out of elements.
 
 The AXI master numbers each write as it takes the request and each write
 response as it arrives. With one ID the two orders agree, so a tracked
-write-back is known by its number. Four tracked entries keep one response
-every 8 cycles while the round trip from the write-back request to its write
-response stays within 32 cycles. A response usually makes two writes (its
-data and the PI write-back) and a command one CI write-back, so at one of
-each every 8 cycles the limit of 32 open writes covers a write response
-round trip of about 80 cycles. The limit also keeps the 6-bit numbers from
+write-back is known by its number. A response usually makes two writes (its
+data and the PI write-back) and a command at most one CI write-back, so at
+one of each every 8 cycles at most three writes start every 8 cycles. The
+limit of 63 open writes then covers a write response round trip of 168
+cycles, and the 32 tracked entries, a third of the writes, cover the same.
+The workload run keeps the rate up to 200 cycles, because a CI write-back
+often frees several elements. The limit also keeps the 6-bit numbers from
 aliasing.
 
 6. Clocks, resets and modes
@@ -431,7 +436,7 @@ chains differ in length by up to a gate's register count.
 The pass-through's two clock gates are ICG cells behind the ``clock_gate``
 wrapper. Synthesis also gates the clock of every set of 12 or more register
 bits that share an enable, in place of a hold multiplexer at each bit: at
-BANKS = 6 that is 1,258 gates over 13,578 of the 27,007 register bits,
+BANKS = 6 that is 1,342 gates over 14,586 of the 28,029 register bits,
 mostly the per-queue indices, counts and deadlines of the poster and the
 fetch. Synthesis gates no register on a port path, so that the clock tree
 stage of section 8 can move each of them to a leaf near the mean arrival of

@@ -84,6 +84,10 @@ layout_020 place   placement     -82.6    -500      -6.1     n/a             n/a
 layout_020 cts     clock tree    5.8      0         12.6     n/a             n/a    18879
 layout_020 final   final         11.4     0         13.9     none            0      19042
 revb_009           respin        11.4     0         13.9     none            0      19042
+layout_021 place   placement     -76.7    -498      -6.3     n/a             n/a    18668
+layout_021 cts     clock tree    -2.0     -23       12.9     n/a             n/a    19595
+layout_021 final   final         14.6     0         14.0     none            0      19782
+revb_010           respin        14.6     0         14.0     none            0      19782
 =================  ============  =======  ========  =======  ==============  =====  ========
 
 2 Records
@@ -206,6 +210,17 @@ revb_009           respin        11.4     0         13.9     none            0  
 
 ``revb_009.rst``
     Revision B respun on layout_020 by the script of revb_006.
+
+``layout_021.rst``
+    The RTL of commit 2dc4f0e, whose AXI master tracks 32 PI write-backs,
+    keeps up to 63 writes open and gives the CI write-back a turn, with
+    layout_020's scripts: 124,188 placed instances, placed at -76.7 ps.
+    The final layout of revision A.
+
+``revb_010.rst``
+    Revision B respun on layout_021. The script now moves a far scan input
+    of the room register behind a spare buffer, without which the space
+    check missed by 5.2 ps.
 
 ``signoff_full007.rst``
     Whole sign-off of layout_007: SIGNOFF PASS, 28 checks.
