@@ -297,7 +297,15 @@ revb_010           respin        14.6     0         14.0     none            0  
 ``signoff_revb_full009.rst``
     Whole sign-off of revision B on revb_009 (layout_020): SIGNOFF PASS,
     29 checks.
-    ``signoff.csv`` holds the recorded figures of full024 and revb_full009.
+
+``signoff_full025.rst``
+    Whole sign-off of layout_021: SIGNOFF PASS, 28 checks, setup +15.5 ps,
+    hold +13.8 ps, power 143.6 mW, workload 7.44 / 7.50 cycles.
+
+``signoff_revb_full010.rst``
+    Whole sign-off of revision B on revb_010 (layout_021): SIGNOFF PASS,
+    29 checks.
+    ``signoff.csv`` holds the recorded figures of full025 and revb_full010.
 
 ``ci_552a14a``
     A dry run of the CI script in a fresh clone of commit 552a14a, on the

@@ -12,9 +12,9 @@ two register stages.
 
 ![layout](doc/layout.png)
 
-**Status: revision A, layout_020 (RTL of commit 649821e): SIGNOFF PASS, 28 checks, run `full024`.
-Revision B, respun on layout_020 from spare cells (revb_009): SIGNOFF PASS, 29 checks,
-run `revb_full009`; its GDS differs from revision A's only in metal and via
+**Status: revision A, layout_021 (RTL of commit 2dc4f0e): SIGNOFF PASS, 28 checks, run `full025`.
+Revision B, respun on layout_021 from spare cells (revb_010): SIGNOFF PASS, 29 checks,
+run `revb_full010`; its GDS differs from revision A's only in metal and via
 layers.** The open items are listed below the table.
 
 RTL freeze: commit 5e390ee. From there on an RTL change needs a reason
@@ -47,94 +47,104 @@ changes followed:
   for the failing cases D1 and D4 (commit 461a46f);
 - a key write spill queue of 32 entries and free slots offered ahead of the
   scan pointer, for the failing forms of the key write queue run with every
-  free slot in one bank (commit d061f62).
+  free slot in one bank (commit d061f62);
+- 32 tracked PI write-backs in place of 4, at most 63 open writes in place
+  of 32, and a turn for the CI write-back after 16 cycles behind the
+  poster, for the failing phases of the workload run with an interrupt per
+  response behind write responses 100 cycles late and with IQ rings of 25
+  elements (commit 2dc4f0e, test bcf2838).
 
-The retime check applies these three mends to its reference copies
+The retime check applies these four mends to its reference copies
 (`tests/retime/mends.patch`), so it still checks the splits and sums alone.
 
-Layouts 016 to 018 change no RTL; layout_019 is the RTL of e074420 and
-layout_020 that of 649821e, both with layout_018's scripts. Synthesis gates
-the clock of every enable shared by 12 register bits or more in place of a
-hold multiplexer at each bit, except on the registers of port paths (1,258
-gates over 13,578 bits on layout_020). The scan chains keep each gate's
-registers together, which halved the hold buffers (5,963 on layout_018
-against 11,953 on layout_016; 5,599 on layout_020), and the placed instances
-fell from 132,057 without gates to 115,549 on layout_019; the mends bring
-them to 119,929 on layout_020 (`runs/layout_016.rst` to
-`runs/layout_020.rst`).
+Layouts 016 to 018 change no RTL; layout_019 is the RTL of e074420,
+layout_020 that of 649821e and layout_021 that of 2dc4f0e, all with
+layout_018's scripts. Synthesis gates the clock of every enable shared by
+12 register bits or more in place of a hold multiplexer at each bit, except
+on the registers of port paths (1,342 gates over 14,586 bits on
+layout_021). The scan chains keep each gate's registers together, which
+halved the hold buffers (5,963 on layout_018 against 11,953 on layout_016;
+6,680 on layout_021), and the placed instances fell from 132,057 without
+gates to 115,549 on layout_019; the mends bring them to 119,929 on
+layout_020 and the write-response tracking to 124,188 on layout_021
+(`runs/layout_016.rst` to `runs/layout_021.rst`).
 
 The outline was fixed at the freeze: die 341.092 x 172.546 um, core 2.052
 2.160 to 339.066 170.370 um (623 rows of 6,241 sites).
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. `layout_020` and
-`revb_009` are the flow's own runs from a clean checkout of commit 649821e
-(`runs/layout_020.rst`, `runs/revb_009.rst`). `full024` is a whole `signoff
-run` of layout_020 from a clean checkout of commit 3ee0412, whose RTL is
-that of 649821e and whose testbench adds case D2
-(`runs/signoff_full024.rst`). Commit 2a28c6e makes case D2 check the
-marked tasks by each revision's own rule; at that commit the sign-off's
-bench, coverage and mutant checks of revision A gave the same figures (run
-`bench_2a28c6e`), and `revb_full009` is the whole sign-off of revision B's
-respin from a checkout of it (`runs/signoff_revb_full009.rst`).
-`placed_sums` holds the placed draws of layout_019's RTL at seven densities
-(`runs/placed_sums.rst`). The commits after 2a28c6e change no layout and no
-testbench run of the sign-off, only records and documents.
+Each figure names the commit and the run that produced it. `layout_021` is
+the flow's own run from a clean checkout of commit 2dc4f0e
+(`runs/layout_021.rst`), and `revb_010` the respin of revision B on it by
+the script of commit fb232fb (`runs/revb_010.rst`). `full025` is a whole
+`signoff run` of layout_021 from a clean checkout of commit fb232fb, whose
+RTL is that of 2dc4f0e and whose testbench measures the workload in two
+phases (`runs/signoff_full025.rst`). `revb_full010` is the whole sign-off
+of revision B's respin from a clean checkout of commit dbc4ecb, which
+changes no RTL, testbench or layout script after fb232fb
+(`runs/signoff_revb_full010.rst`). `placed_sums` holds the placed draws of
+layout_019's RTL at seven densities (`runs/placed_sums.rst`). The commits
+after dbc4ecb change no layout and no testbench run, only records and
+documents.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 3ee0412, full024 |
-| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +10.4 ps func, +335.3 ps shift | 3ee0412, full024 |
-| Hold at SS, TT and FF | WNS >= 0 | +13.7 ps (FF), +20.8 ps at SS | 3ee0412, full024 |
-| Clock slew at TT | 60 ps | 52.6 ps | 3ee0412, full024 |
-| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 17.6 ps | 3ee0412, full024 |
-| Port spread on the routed layout, own check | 30 ps | 14.5 ps slow, 12.3 ps fast | 649821e, layout_020 |
-| Static IR drop per rail | at most 3% | 2.28% at the bump points | 3ee0412, full024 |
-| Power, workload at TT | (figure) | 140.9 mW (layout_019: 140.9 mW) | 3ee0412, full024 |
-| Command IUs while scans run back to back, 16 IQs, read latency 100 | one every 8 cycles | 7.88 cycles | 3ee0412, full024 |
-| Response IUs, same run | one every 8 cycles | 7.69 cycles | 3ee0412, full024 |
-| Command IUs, same conditions at read latencies 2, 10 and 40 | one every 8 cycles | 8.24, up to 8.30 and up to 8.01 cycles, **over** | a3fe7b1, `make rate` |
-| Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.73 cycles spread over the banks; every free slot in bank 0: 7.99 (latency 100), 7.95 (latency 40), 7.95 at BANKS = 14 | 3ee0412, `make keyqueue` |
-| Completion to response write | at most 7 cycles | 6 cycles | 3ee0412, full024 |
-| TMF parse to scan end | at most 262 cycles | 262 cycles | 3ee0412, full024 |
-| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | 3ee0412, full024 |
-| Mutants caught | at least 85% | 96.7%, control 95.0%; the two survivors are covered by the room reset and spill proofs | 3ee0412, full024; `make prove-room`, `make prove-spill` |
-| Coverage, lines and branches | at least 90% | 99.5%, 98.4% | 3ee0412, full024 |
-| Placed instances with spares | about 85,000 | 119,929 at BANKS = 6 (layout_019: 115,549; 132,057 before clock gating), **over** | 649821e, layout_020 |
-| Placed setup at SS before the tree | about -42 ps | -82.6 ps, TNS -500 ps, on layout_020 (density 0.62; layout_019: -53.4 ps), **over** | 649821e, layout_020 |
-| Synthesized cells | at most 1.5 x 170,000 | 91,999 (sign-off's count) | 3ee0412, full024 |
-| SRAM macros | up to 31 | 19 at BANKS = 6 | 649821e, layout_020 |
-| SLVT share of cells | at most 32% | 5.3% | 649821e, layout_020 |
-| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 64.3% at the first placement | 649821e, layout_020 |
-| Spare cells | 3% of cell area, flops within 25 um | 3.30% final, 20.3 um, 78 clusters | 649821e, layout_020 |
-| Router and DRC violations | 0 | 0 and 0 | 3ee0412, full024 |
-| Revision B, at most 30 gates a change | metal only | 2 and 3 gates, 3 spare cells, 0 cells added, moved or resized | 649821e, revb_009 |
-| Revision B's GDS against A's | metal and vias only | 500 shapes removed, 642 added, all metal or via | 649821e, revb_009 |
-| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | 649821e, revb_009 |
-| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +10.4 ps func at SS, hold +13.7 ps, frozen 7 of 7 | 2a28c6e, revb_full009 |
+| Sign-off of revision A, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fb232fb, full025 |
+| Setup at SS, 0.63 V, 100 C, clk 0.833 ns | WNS >= 0 | +15.5 ps func, +271.2 ps shift | fb232fb, full025 |
+| Hold at SS, TT and FF | WNS >= 0 | +13.8 ps (FF), +31.2 ps at SS | fb232fb, full025 |
+| Clock slew at TT | 60 ps | 48.4 ps | fb232fb, full025 |
+| Port registers' clock skew, clk | 41.7 ps (plan: 30 ps) | 22.1 ps | fb232fb, full025 |
+| Port spread on the routed layout, own check | 30 ps | 26.4 ps slow, 11.4 ps fast | 2dc4f0e, layout_021 |
+| Static IR drop per rail | at most 3% | 2.27% at the bump points | fb232fb, full025 |
+| Power, workload at TT | (figure) | 143.6 mW (two-phase workload; full024: 140.9 mW on the earlier one) | fb232fb, full025 |
+| Command IUs while scans run back to back, 16 IQs of 25-element rings kept full, read latency 100, interrupts off or one per response behind write responses 100 cycles late | one every 8 cycles | 7.44 cycles (both phases) | fb232fb, full025 |
+| Response IUs, same run | one every 8 cycles | 7.50 cycles (both phases) | fb232fb, full025 |
+| Command and response IUs, same run at read latencies 3, 10 and 40, with IQ rings of 7, and with write responses 200 cycles late | one every 8 cycles | at most 7.18 / 7.50; 7.79 / 7.59; 7.45 / 7.80 cycles | b73457b, `make rate` |
+| Command IUs, same run at read latency 2 | one every 8 cycles | 8.24 cycles (responses 8.00), **over** | b73457b, `make rate` |
+| Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.76 cycles spread over the banks (7.81 in the random form); every free slot in bank 0: 7.63 (latency 100), 7.77 (latency 40), 7.60 at BANKS = 14 | dbc4ecb, `make keyqueue` |
+| Completion to response write | at most 7 cycles | 6 cycles | fb232fb, full025 |
+| TMF parse to scan end | at most 262 cycles | 262 cycles | fb232fb, full025 |
+| Testbench runs, RTL and netlists | 12 pass | 12 of 12; 24 of 24 netlist runs | fb232fb, full025 |
+| Mutants caught | at least 85% | 96.7%, control 95.0%; the two survivors are covered by the room reset and spill proofs | fb232fb, full025; `make prove-room`, `make prove-spill` |
+| Coverage, lines and branches | at least 90% | 99.5%, 98.5% | fb232fb, full025 |
+| Placed instances with spares | about 85,000 | 124,188 at BANKS = 6 (layout_020: 119,929; 132,057 before clock gating), **over** | 2dc4f0e, layout_021 |
+| Placed setup at SS before the tree | about -42 ps | -76.7 ps, TNS -498 ps, on layout_021 (density 0.62; layout_020: -82.6 ps), **over** | 2dc4f0e, layout_021 |
+| Synthesized cells | at most 1.5 x 170,000 | 94,207 (sign-off's count) | fb232fb, full025 |
+| SRAM macros | up to 31 | 19 at BANKS = 6 | 2dc4f0e, layout_021 |
+| SLVT share of cells | at most 32% | 4.9% | 2dc4f0e, layout_021 |
+| Outline | 2:1, 60% at first placement | 341.09 x 172.55 um die, 65.3% at the first placement | 2dc4f0e, layout_021 |
+| Spare cells | 3% of cell area, flops within 25 um | 3.26% final, 20.2 um, 80 clusters | 2dc4f0e, layout_021 |
+| Router and DRC violations | 0 | 0 and 0 | fb232fb, full025 |
+| Revision B, at most 30 gates a change | metal only | 2 and 5 gates, 4 spare cells, 0 cells added, moved or resized | fb232fb, revb_010 |
+| Revision B's GDS against A's | metal and vias only | 402 shapes removed, 484 added, all metal or via | fb232fb, revb_010 |
+| Revision B's frozen check and equivalence | pass | frozen 7 of 7, patched RTL proved equal | fb232fb, revb_010 |
+| Sign-off of revision B, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +15.8 ps func at SS, hold +13.8 ps, frozen 7 of 7 | dbc4ecb, revb_full010 |
 
 ## Open items
 
-- Size: 119,929 placed instances against about 85,000, at the smallest
+- Size: 124,188 placed instances against about 85,000, at the smallest
   number of banks the plan allows (6). Clock gates from synthesis and scan
   chains that keep each gate's registers together took 16,918 instances off
-  layout_015's 132,057 on layout_018, and hold repair needs 5,599 buffers on
-  layout_020. The rest is state: the poster's and the fetch's per-queue
-  arrays hold 5,888 of the 27,007 register bits and the key write spill
-  queue 1,577, and every register bit costs a flop and an inverter, because
-  the kit's scan flops have only an inverted output. Moving those arrays
+  layout_015's 132,057 on layout_018, and hold repair needs 6,680 buffers on
+  layout_021. The rest is state: the poster's and the fetch's per-queue
+  arrays hold 5,888 of the 28,029 register bits, the key write spill queue
+  1,577 and the write-response tracking 1,181, and every register bit costs
+  a flop and an inverter, because the kit's scan flops have only an
+  inverted output. Moving those arrays
   into SRAM would be the next step. It changes the plan's memories, so it
   needs a new RTL release and the same design review as the plan. Letting
   hold repair use the HB delay cells was tried on layout_016 and not kept
   (`runs/layout_016.rst`, section 4).
-- Placed setup before the tree: -82.6 ps at SS on layout_020 at the flow's
-  density (TNS -500 ps, 20 endpoints), against the aim of about -42 ps
-  (layout_019: -53.4 ps; its RTL's mean over seven densities -76.1 ps,
-  `runs/placed_sums.rst`). The worst paths are the coalescing unit's
-  round-robin choice of the next interrupt, the poster's write request
-  behind `axi_awready` into the AXI master's address register and the OQ
-  context SRAM's address, and the space check (`runs/layout_020.rst`).
+- Placed setup before the tree: -76.7 ps at SS on layout_021 at the flow's
+  density (TNS -498 ps, 27 endpoints), against the aim of about -42 ps
+  (layout_020: -82.6 ps; layout_019: -53.4 ps; layout_019's RTL's mean over
+  seven densities -76.1 ps, `runs/placed_sums.rst`). The worst paths are
+  the room accounting's write value of the OQ slack, bank 5's match and
+  bank 1's body parity, pass-through outputs and the poster's pin data
+  (`runs/layout_021.rst`); on layout_020 they were the coalescing unit's
+  round-robin choice, the poster's write request behind `axi_awready` and
+  the space check.
   Earlier draws also showed the ripple counts (the poster's `free_count`,
   the consumed count's kept sum, the fetch's 12 x 4 product), the
   synchronous reset's tree, and banks 3 to 5, whose state flops global
@@ -143,22 +153,25 @@ testbench run of the sign-off, only records and documents.
   (`runs/placed_sums.rst`, section 4); a floorplan that also places the
   poster and the fetch is not done. Timing closes after the clock tree and
   at sign-off.
-- The command rate misses one IU every 8 cycles at read latencies below
-  100 cycles (`make rate`, outside CI, fails): 8.24 cycles at 2, up to 8.30
-  at 10 and up to 8.01 at 40, with 16 IQs of 64-element rings and scans
-  back to back. The fetch grants at most one IU every 8 cycles, and the TMF
-  IUs take the rest at latency 2. From latency 5 on, the fetch's CI
-  write-back waits behind the poster's writes, which the AXI master serves
-  first (up to about 7,800 cycles in a scratch probe), so the host sees its
-  IQs full. A fetch that grants every 5 cycles and a turn for the CI
-  write-back after 16 cycles of waiting were tried in a scratch build: the
-  turn alone passed the key write queue run, the fetch change failed it
-  (8.36 cycles), and neither is in the RTL. The interface specification
-  states the shortfall (sections 7 and 9).
+- The command rate misses one IU every 8 cycles at a read latency of 2
+  cycles: 8.24 cycles a command and 8.00 a response, in both phases of the
+  workload run, with 16 IQs of 25-element rings and scans back to back
+  (`make rate`, outside CI, fails on these three runs alone). The last read
+  beat and the commit of one IU fall in the cycles where the fetch's next
+  grant would go, so it grants one IU every 8 cycles and the TMF IUs take
+  some of those grants. From 3 to 100 cycles the rate holds (7.18 to 7.44
+  cycles a command, 7.50 a response). A fetch that grants every 5 cycles
+  was tried in an earlier scratch build and failed the key write queue run
+  (8.36 cycles), so it is not in the RTL. The interface specification states the
+  same (sections 7 and 9). `signoff/pending` has no row for it: the
+  sign-off's goal figures come from its workload run at read latency 100,
+  which passes, and the pending list takes rows only for sign-off checks
+  that fail.
 - The hand-off's slow timing view session, whose inputs have no driving
-  cell, reads a hold miss of 4.53 ps at the pass-through input
-  `pt_in_data[142]` on layout_020 (PQI Engine Integration Notes, section
-  7.2). Sign-off times the same ports with their driving cell.
+  cell, reads a hold miss of 11.39 ps at the pass-through input
+  `pt_in_enable[4]` on layout_021 (10.81 ps on revision B; PQI Engine
+  Integration Notes, section 7.2). Sign-off times the same ports with their
+  driving cell.
 - The plan says that no output is a constant. `axi_awid`, `axi_arid` and the
   low five address bits are tied, and `axi_bid`, `axi_rid` and `axi_rlast`
   are not read, as the interface specification states. They are listed
@@ -181,10 +194,11 @@ testbench run of the sign-off, only records and documents.
   raise one interrupt with nothing new written. The coalescing unit relies
   on counted write responses being at least two cycles apart, which holds
   because each PI write-back follows its own response write; this is
-  reasoned, not tested. At most 32 writes await their write response and at
-  most 4 of them are PI write-backs of OQs with interrupts enabled, so a
-  write-response round trip beyond about 32 cycles lowers the response rate
-  of such OQs (interface specification, section 9).
+  reasoned, not tested. At most 63 writes await their write response and at
+  most 32 of them are PI write-backs of OQs with interrupts enabled. The
+  rate holds for write responses up to 200 cycles after the last data beat
+  (`make rate`, 7.80 cycles a response at 200); beyond that the limit of
+  open writes lowers it (interface specification, section 9).
 - The key write spill queue holds 32 entries against the 32 commands of one
   scan at one command every 8 cycles; the most seen in scratch runs of the
   one-bank form was 27. While a scan runs, descriptors carry other tags
@@ -204,8 +218,8 @@ testbench run of the sign-off, only records and documents.
   e074420 are proved register by register against e309f4e for five
   modules; the room, which gained a register, is only compared on random
   inputs, and its reset proof carries the new register's invariant.
-- The flow's own drop analysis, with its default activity, reads 2.87% VDD
-  and 2.07% VSS on layout_020. Sign-off's drop check, with the workload's
+- The flow's own drop analysis, with its default activity, reads 2.84% VDD
+  and 2.03% VSS on layout_021. Sign-off's drop check, with the workload's
   activity, judges the drop.
 - The layout flow puts input port buffers back after the clock tree stage's
   repair and holds them dont_touch, moves registers far from their leaf
@@ -245,7 +259,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make prove-spill`, `prove-spill-negative` | the proof that the spill queue's term of the fence never changes it, and its negative case |
 | `make retime-check`, `retime-check-negative` | the split registers against the release before, and planted faults |
 | `make keyqueue` | the key write queue run, outside the sign-off's twelve: banks nearly full, and every free slot in bank 0 at BANKS = 6 and 14 |
-| `make rate` | the workload run at read latencies of 2, 10, 40 and 100 cycles (outside CI; fails, see the open items) |
+| `make rate` | the workload run at read latencies of 2, 3, 10, 40 and 100 cycles, then at 100 with IQ rings of 7 elements and with write responses 200 cycles late (outside CI; fails at latency 2, see the open items) |
 | `make signoff` | the whole flow and the full sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make revb-bench`, `revb`, `revb-check` | revision B: its testbench, the respin on revision A's routed database, and its layer, frozen and equivalence checks |
