@@ -9,8 +9,9 @@ The sign-off command was run with revision B's configuration on every check,
 in both modes and at every corner, on the respin revb_010 and against
 revision A's layout_021, with ``-j 4 --record``. The respin was built in the
 checkout of layout_021 with the script of commit fb232fb; the command ran in
-a clean checkout of commit dbc4ecb, which changes no RTL, testbench or
-layout script after fb232fb, with REVB and REVA the respin's and
+a clean checkout of commit dbc4ecb, whose RTL and layout scripts are those
+of fb232fb and whose testbench only adds a plusarg for the workload run's
+IQ ring size, left at its default here, with REVB and REVA the respin's and
 layout_021's folders. It took 76 minutes, and ``runs/signoff.csv`` holds its
 recorded figures under ``pqi_engine-revb`` beside those of full025.
 

@@ -81,9 +81,10 @@ the script of commit fb232fb (`runs/revb_010.rst`). `full025` is a whole
 `signoff run` of layout_021 from a clean checkout of commit fb232fb, whose
 RTL is that of 2dc4f0e and whose testbench measures the workload in two
 phases (`runs/signoff_full025.rst`). `revb_full010` is the whole sign-off
-of revision B's respin from a clean checkout of commit dbc4ecb, which
-changes no RTL, testbench or layout script after fb232fb
-(`runs/signoff_revb_full010.rst`). `placed_sums` holds the placed draws of
+of revision B's respin from a clean checkout of commit dbc4ecb, whose RTL
+and layout scripts are those of fb232fb and whose testbench only adds a
+plusarg for the workload run's IQ ring size, left at its default in the
+sign-off's runs (`runs/signoff_revb_full010.rst`). `placed_sums` holds the placed draws of
 layout_019's RTL at seven densities (`runs/placed_sums.rst`). The commits
 after dbc4ecb change no layout and no testbench run, only records and
 documents.
