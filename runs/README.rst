@@ -324,3 +324,10 @@ revb_010           respin        14.6     0         14.0     none            0  
     empty home folder: 23 of 23 steps passed in about 45 minutes, the spill
     proof, the key write queue run, revision B's bench, respin and checks
     included. No record of its own.
+
+``ci_eaa84dd``
+    A dry run of ``.ci/run`` in a fresh clone of commit eaa84dd with an
+    empty home folder: 23 of 23 steps passed in about 35 minutes, the
+    layout of layout_021, revision B's respin with the scan buffer step and
+    the retime check with the repaired reference included. No record of its
+    own.
