@@ -604,16 +604,21 @@ valid at most 262 cycles after it leaves the parser.
 With 16 busy IQs, scans back to back and a read latency from 3 to 100
 cycles, the engine sustains one command IU in and one response IU out every
 8 cycles. This holds with interrupts off or one interrupt per response, for
-write responses up to 200 cycles after a write's last data beat, and with 6
+write responses up to 160 cycles after a write's last data beat, and with 6
 or more commands outstanding on each IQ, counting elements that the CI
 write-back has not yet freed (rings of 7 elements kept full). The workload
-run measures it with rings of 25 elements.
+run measures it with rings of 25 elements. Section 9 defines both latencies.
+With write responses later than 160 cycles, the limit of 63 open writes
+(section 9) can hold the response rate below one IU every 8 cycles.
 
-At a read latency of 2 cycles the command rate falls short, at one command
-IU every 8.24 cycles. The last read beat and the commit of one IU then fall
-in the cycles where the next grant would go, so the fetch grants one IU
-every 8 cycles and the TMF IUs take some of those grants. Above 100 cycles
-the rate falls with the read latency, since each IQ has one read in flight.
+At a read latency of 2 cycles the command rate falls short. In the workload
+run (16 IQs of 7- or 25-element rings kept full, scans back to back on 3
+more IQs, interrupts off or one per response) it is one command IU every
+8.24 cycles; the figure belongs to that workload. The last read beat and the
+commit of one IU then fall in the cycles where the next grant would go, so
+the fetch grants one IU every 8 cycles and the TMF IUs take some of those
+grants. Above 100 cycles the rate falls with the read latency, since each IQ
+has one read in flight.
 
 8. Resets
 =========
@@ -652,8 +657,16 @@ Read latency for one command IU every 8      3 to 100 cycles with 16 or more
 cycles                                       busy IQs (not met at 2 cycles,
                                              section 7); one read is in flight
                                              per IQ, so one IQ alone gets one
-                                             IU per read round trip
-Write response latency for one response      Up to 200 cycles after the last
+                                             IU per read round trip. Read
+                                             latency L: ``axi_rvalid`` of a
+                                             read's first beat rises L cycles
+                                             after its AR handshake, so the
+                                             beat can be taken L + 1 cycles
+                                             after it. Write response latency
+                                             likewise counts from the last
+                                             data beat's handshake to the
+                                             rise of ``axi_bvalid``
+Write response latency for one response      Up to 160 cycles after the last
 IU every 8 cycles                            data beat, with interrupts on or
                                              off
 Commands outstanding for one command IU      At least 6 on each of 16 busy

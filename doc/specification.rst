@@ -399,9 +399,11 @@ data and the PI write-back) and a command at most one CI write-back, so at
 one of each every 8 cycles at most three writes start every 8 cycles. The
 limit of 63 open writes then covers a write response round trip of 168
 cycles, and the 32 tracked entries, a third of the writes, cover the same.
-The workload run keeps the rate up to 200 cycles, because a CI write-back
-often frees several elements. The limit also keeps the 6-bit numbers from
-aliasing.
+The interface specification (section 7) gives the rate for write responses
+up to 160 cycles after a write's last data beat, inside that round trip.
+Beyond it the rate depends on how many elements each CI write-back frees,
+which is one or two with few commands outstanding on each IQ. The limit also
+keeps the 6-bit numbers from aliasing.
 
 6. Clocks, resets and modes
 ===========================

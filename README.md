@@ -101,7 +101,7 @@ documents.
 | Power, workload at TT | (figure) | 143.6 mW (two-phase workload; full024: 140.9 mW on the earlier one) | fb232fb, full025 |
 | Command IUs while scans run back to back, 16 IQs of 25-element rings kept full, read latency 100, interrupts off or one per response behind write responses 100 cycles late | one every 8 cycles | 7.44 cycles (both phases) | fb232fb, full025 |
 | Response IUs, same run | one every 8 cycles | 7.50 cycles (both phases) | fb232fb, full025 |
-| Command and response IUs, same run at read latencies 3, 10 and 40, with IQ rings of 7, and with write responses 200 cycles late | one every 8 cycles | at most 7.18 / 7.50; 7.79 / 7.59; 7.45 / 7.80 cycles | b73457b, `make rate` |
+| Command and response IUs, same run at read latencies 3, 10 and 40, with IQ rings of 7, and with write responses 200 cycles late (above the stated bound of 160 cycles, see the open items) | one every 8 cycles | at most 7.18 / 7.50; 7.79 / 7.59; 7.45 / 7.80 cycles | b73457b, `make rate` |
 | Command IUs, same run at read latency 2 | one every 8 cycles | 8.24 cycles (responses 8.00), **over** | b73457b, `make rate` |
 | Command IUs, banks nearly full, scans back to back, completions behind the scan | one every 8 cycles | 7.76 cycles spread over the banks (7.81 in the random form); every free slot in bank 0: 7.63 (latency 100), 7.77 (latency 40), 7.60 at BANKS = 14 | dbc4ecb, `make keyqueue` |
 | Completion to response write | at most 7 cycles | 6 cycles | fb232fb, full025 |
@@ -197,9 +197,14 @@ documents.
   because each PI write-back follows its own response write; this is
   reasoned, not tested. At most 63 writes await their write response and at
   most 32 of them are PI write-backs of OQs with interrupts enabled. The
-  rate holds for write responses up to 200 cycles after the last data beat
-  (`make rate`, 7.80 cycles a response at 200); beyond that the limit of
-  open writes lowers it (interface specification, section 9).
+  interface specification (sections 7 and 9) gives the rate for write
+  responses up to 160 cycles after the last data beat, inside the round
+  trip of 168 cycles that 63 open writes cover at three writes every 8
+  cycles (PQI Engine Specification, section 5.5). Beyond that the limit of
+  open writes can lower it, since a CI write-back frees only one or two
+  elements when few commands are outstanding on each IQ. `make rate` runs
+  the workload with write responses 200 cycles late and 25-element rings,
+  where it passes (7.80 cycles a response); that run is not a bound.
 - The key write spill queue holds 32 entries against the 32 commands of one
   scan at one command every 8 cycles; the most seen in scratch runs of the
   one-bank form was 27. While a scan runs, descriptors carry other tags
